@@ -134,8 +134,9 @@ layers, with the cover ``(+1, +1)`` on layer 0 and ``(+1, -1)`` on layer 1,
 and the odd subcarriers carry noise alone. Symbols in neither mask carry data
 as well. Complex Gaussian noise is added at the slot's SNR, the result is
 scaled by 1400 LSB per unit of channel gain, so that the parts stay within
-about 2\ :sup:`13`, and rounded and saturated to s16. Channels of four kinds
-are used:
+about 2\ :sup:`13`, and rounded and saturated to s16. One slot of
+``degenerate`` is scaled by twelve times this level, signal and noise alike,
+and about 3% of its parts saturate. Channels of four kinds are used:
 
 .. list-table::
    :header-rows: 1
@@ -242,15 +243,18 @@ Runs
      - 2
    * - ``degenerate``
      - A zero channel column, equal columns (256-QAM), a noiseless slot, a
-       noise override of zero, and a noiseless 256-QAM slot with a zero
-       column and the largest scale. ``NOISE_MEASURED`` is read after each
-       slot.
+       noise override of zero, a 256-QAM slot at twelve times the usual
+       level, and a noiseless 256-QAM slot with a zero column and the largest
+       scale. ``NOISE_MEASURED`` is read after each slot. The generator checks
+       that the loud slot drives entry fields to both limits of s18 and
+       ``e2`` beyond both limits of s16.
      - 10
    * - ``registers``
      - Reads of every register and of unmapped addresses, writes with partial
-       strobes, to a read-only register and to an unmapped address. A write
-       and reads of one register issued in the same and the following
-       cycles. W1C of ``IRQ_STATUS`` meeting a slot-done event, W1C of
+       strobes, to a read-only register and to an unmapped address. Every
+       strobe bit of the configuration registers and ``IRQ_ENABLE`` is low
+       in some write, and each of these registers is read back. A write and
+       reads of one register issued in the same and the following cycles. W1C of ``IRQ_STATUS`` meeting a slot-done event, W1C of
        ``ERROR`` meeting a missed-slot event and a start meeting a missed-slot
        event on the same ``aclk`` edge. ``irq`` raised and cleared by slot
        done and by errors, and masked by ``IRQ_ENABLE``.
@@ -306,58 +310,58 @@ with the CPU time that Verilator reports for it.
      - CPU time
      - result
    * - ``workload``
-     - 370,627
+     - 370,615
      - 4,032
      - 2,880
-     - 3.2 s
+     - 10.6 s
      - pass, ``element_cycles`` 128.00
    * - ``modulation``
-     - 41,129
+     - 41,117
      - 1,008
      - 408
-     - 0.4 s
+     - 0.9 s
      - pass, 94.00 cycles per 64-QAM element (limit 94)
    * - ``backpressure``
-     - 31,759
+     - 31,737
      - 1,008
      - 324
-     - 0.3 s
+     - 0.6 s
      - pass
    * - ``resets``
-     - 11,561
+     - 11,537
      - 1,048
      - 97
-     - 0.1 s
+     - 0.2 s
      - pass
    * - ``config``
-     - 13,515
+     - 13,503
      - 840
      - 108
-     - 0.2 s
+     - 0.3 s
      - pass
    * - ``first``
-     - 11,299
+     - 11,287
      - 772
      - 108
-     - 0.1 s
-     - pass
-   * - ``allocation``
-     - 78,871
-     - 5,040
-     - 828
-     - 0.8 s
-     - pass
-   * - ``degenerate``
-     - 13,877
-     - 840
-     - 132
      - 0.2 s
      - pass
+   * - ``allocation``
+     - 78,767
+     - 5,040
+     - 828
+     - 1.5 s
+     - pass
+   * - ``degenerate``
+     - 16,937
+     - 1,008
+     - 156
+     - 0.4 s
+     - pass
    * - ``registers``
-     - 7,283
+     - 7,247
      - 840
      - 36
-     - 0.1 s
+     - 0.2 s
      - pass
    * - ``contexts``
      - 8,721
@@ -366,21 +370,21 @@ with the CPU time that Verilator reports for it.
      - 0.1 s
      - pass
    * - ``realtime``
-     - 786,719
+     - 786,707
      - 5,760
      - 3,456
-     - 6.4 s
+     - 17.2 s
      - pass, longest wait of an offered RE 0 cycles
    * - ``collisions``
-     - 15,067
+     - 15,009
      - 336
      - 120
-     - 0.2 s
+     - 0.3 s
      - pass
 
-The twelve runs take 12.1 s of CPU time together. Every LLR, beat cycle,
-``elem_ready`` value, response and ``irq`` value agrees with the model in every
-run. The limit of the ``modulation`` rate check is 94 cycles, not the 32 of the
+The twelve runs take 32.6 s of CPU time together, within the 40 s that
+sign-off allows for all runs. Every LLR, beat cycle, ``elem_ready`` value,
+response and ``irq`` value agrees with the model in every run. The limit of the ``modulation`` rate check is 94 cycles, not the 32 of the
 specification's table (section Clocks and throughput): the QR unit takes one
 element every 94 cycles in the RTL and in the model alike, so 64-QAM detection
 runs at 94 cycles per element. The 256-QAM rate is not affected, because 94 is
@@ -479,6 +483,37 @@ by this bench, whose registers start from one seeded set of random values. The
 second review's case 5 (skew between the ``clk`` and ``aclk`` ports) is a
 timing matter, covered by the constraints and sign-off timing. Findings 9 and
 11 concern scan and the floorplan.
+
+Coverage
+--------
+
+The sign-off coverage check merges the twelve runs and counts every line of
+the RTL and both arms of every ``if`` and ``?:`` and every case item, once per
+module whatever the number of its instances. Constant functions and code that
+parameters switch off are not counted, which leaves out four points at
+``LANES = 4``. Lines and branches must each reach 90%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - lines
+     - branches
+   * - before the strobe writes and the loud slot
+     - 1,596 of 1,602 (99.6%)
+     - 598 of 612 (97.7%)
+   * - as described above
+     - 1,602 of 1,602 (100%)
+     - 612 of 612 (100%)
+
+The earlier runs missed eleven arms of ``mld_bus_interface`` in which a
+configuration register or ``IRQ_ENABLE`` keeps a byte because its strobe bit
+is low, both saturating arms of ``bounded_signed`` in ``mld_lane`` (``e2``
+beyond s16), and the saturation of a product to s18 in ``mld_qr_unit``. Each
+of these can be reached through the ports, so none is excluded.
+``registers`` now leaves every strobe bit of these registers low once, and
+the loud slot of ``degenerate`` reaches the other three arms. Every line and
+branch is reached, and the sign-off configuration has no coverage exclusion.
 
 Mutants
 -------
@@ -609,15 +644,40 @@ Draw after the timing changes
 The long placed paths were shortened in every unit afterwards, which changed
 the RTL that the draw comes from. The mutant check on that RTL (the CI run of
 ``make test``) catches 30 of 30 mutants over all modules, with one more proved
-equivalent, and 18 of 20 in control logic. Both bars are met. Two survivors
-are left:
+equivalent, and 18 of 20 in control logic. Both bars are met, also with the
+runs as described above. Two survivors are left:
 
 - 109 is mutant 107 above under a new number (``read_issued`` of channel bank
   0 stuck at 1), and the argument above still holds.
 - 108 holds ``active`` at 1 in ``active && final_cycle`` of the sequencer,
-  where it drives the restart flag of lane 0. No run has been found that
-  shows it, and no argument that it changes no output has been written yet.
-  It is listed as an open weakness of the bench.
+  where it drives the ``restart`` input of the lanes. It changes no output
+  under any stimulus, as shown below. The sign-off proof does not finish on
+  the whole design in its time, so the mutant stays a survivor.
+
+Lane restart while idle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With mutant 108, ``restart`` is ``start || final_cycle`` and differs from the
+design only in a cycle with ``active`` and ``start`` low and ``count`` equal
+to ``count_last``. ``count`` is cleared by the reset and at the end of every
+order and moves only while ``active`` is high, so it is 0 whenever ``active``
+is low. ``count_last`` is cleared by the reset and set to 15 or 63 by every
+start. The mutant therefore acts only between a core reset and the first start
+after it, where it loads ``LANE`` into the ``point`` register of every lane
+instead of ``point + LANES``. The start raises ``restart`` in both designs, so
+``point`` equals ``issue_point_base + LANE`` in every cycle of an element in
+both. The earlier values reach only lane stages whose
+control word in ``mld_lane_control`` is invalid, and the reset clears these
+words. The LLR unit ignores such distances, because a lane wins a bit only
+with ``stage8_valid`` high and the running minima change only with
+``stage9_valid`` high. Nothing else reads ``restart``, so mutant 108 changes
+no output and no test can catch it.
+
+A monitor in a copy of the bench checked this over all twelve runs. The
+mutant's condition held in 161,495 cycles outside the core reset, with
+``count`` and ``count_last`` at 0 in every one of them. In all 915,489 cycles
+with ``active`` high, the ``point`` of lane ``l`` equalled
+``issue_point_base + l``.
 
 Readings of the specification
 -----------------------------

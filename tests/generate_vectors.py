@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import bus  # noqa: E402
 from model.dmrs import dmrs_sequence  # noqa: E402
-from model.lanes import QUEUE_DEPTH  # noqa: E402
+from model.lanes import QUEUE_DEPTH, entry_fields  # noqa: E402
 from model.top import Gimhaero, Read, Scenario, Write  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "top"
@@ -61,6 +61,7 @@ class Slot:
     snr_db: float = 22.0
     noiseless: bool = False
     channel: str = "random"
+    gain: float = 1.0
     seed: int = 1
 
     def registers(self):
@@ -145,7 +146,8 @@ def slot_waveform(slot):
     """Every RE of the slot in delivery order, and the transmitted point indices of its data REs."""
     generator = random.Random(slot.seed)
     channel = Channel(generator, slot.channel)
-    noise_variance = 0.0 if slot.noiseless else AMPLITUDE ** 2 * 10 ** (-slot.snr_db / 10)
+    amplitude = AMPLITUDE * slot.gain
+    noise_variance = 0.0 if slot.noiseless else amplitude ** 2 * 10 ** (-slot.snr_db / 10)
     count = 8 if slot.qam256 else 6
     words = []
     points = []
@@ -167,7 +169,7 @@ def slot_waveform(slot):
                 x = (qam_point(index[0], slot.qam256), qam_point(index[1], slot.qam256))
                 if symbol in slot.data:
                     points.append(index)
-            y = [AMPLITUDE * (h[a][0] * x[0] + h[a][1] * x[1]) + gaussian(generator, noise_variance) for a in range(2)]
+            y = [amplitude * (h[a][0] * x[0] + h[a][1] * x[1]) + gaussian(generator, noise_variance) for a in range(2)]
             words.append(pack_re(y[0], y[1]))
     return words, points
 
@@ -282,6 +284,23 @@ class Meetings:
         sram.step = step
 
 
+class Entries:
+    """Wraps the model's lane zone to keep every entry that the QR unit offers."""
+
+    def __init__(self, model):
+        self.fields = []
+        lane_zone = model.lane_zone
+        queue_step = lane_zone.step
+
+        def step(signals):
+            if signals["rq_valid"] and not signals["rst_core"]:
+                self.fields.append(entry_fields(signals["rq_entry_a"]))
+                self.fields.append(entry_fields(signals["rq_entry_b"]))
+            queue_step(signals)
+
+        lane_zone.step = step
+
+
 class Run:
     def __init__(self, name, title):
         self.name = name
@@ -300,6 +319,8 @@ class Run:
         self.recorder = None
         self.watch = False
         self.meetings = None
+        self.keep_entries = False
+        self.entries = None
 
     def write(self, cycle, address, data, strobe=0xF):
         self.writes.append(Write(cycle, address, data, strobe))
@@ -341,6 +362,7 @@ class Run:
             raise SystemExit(f"the model stands in for {', '.join(model.stand_ins)}")
         self.recorder = Recorder(model) if record else None
         self.meetings = Meetings(model) if self.watch else None
+        self.entries = Entries(model) if self.keep_entries else None
         self.result = model.run(scenario)
         self.end_cycle = end_cycle
         return self.result
@@ -769,9 +791,12 @@ def degenerate(lanes):
              llr_scale=1, noiseless=True, seed=83),
         Slot(n_rb=1, first_rb=23, qam256=0, dmrs=(3,), data=(4, 5), n_id=903, slot_number=4,
              llr_scale=1, noise_override=0, noise_override_en=1, snr_db=15.0, seed=84),
+        Slot(n_rb=1, first_rb=25, qam256=1, dmrs=(2,), data=(3, 4), n_id=905, slot_number=6,
+             llr_scale=16, snr_db=20.0, gain=12.0, seed=86),
         Slot(n_rb=1, first_rb=24, qam256=1, dmrs=(3,), data=(4,), n_id=904, slot_number=5,
              llr_scale=255, noiseless=True, channel="zero_column", seed=85),
     ]
+    run.keep_entries = True
     prologue(run)
     run.configure(20, slots[0])
     firsts = chain(run, slots, 120, lanes, 80000)
@@ -784,6 +809,13 @@ def degenerate(lanes):
     run.expect(len(run.result.beats) == detected(slots), "not every slot was detected")
     noise = run.register_reads(bus.NOISE_MEASURED)
     run.expect(noise[2] == 1 and noise[-1] == 1, f"the noiseless slots did not measure one LSB: {noise}")
+
+    # the slot at twelve times the usual level saturates entry fields and e2 both ways
+    values = [value for fields in run.entries.fields for value in fields.values()]
+    run.expect(max(values) == (1 << 17) - 1 and min(values) == -(1 << 17), "no entry field saturated both ways")
+    e2 = [fields[z2] + sign * 7 * fields["r22"] for fields in run.entries.fields for z2 in ("z2_re", "z2_im")
+          for sign in (1, -1)]
+    run.expect(max(e2) > 32767 and min(e2) < -32768, f"e2 lies within s16 at every point ({min(e2)} to {max(e2)})")
     return run
 
 
@@ -816,7 +848,17 @@ def registers(lanes):
     run.write(20, 0x0FC, 0x1)
     run.write(20, bus.ID, 0xFFFFFFFF)
     run.write(20, bus.CTRL, 1)
-    for address in (bus.ALLOCATION, bus.SCRAMBLING, bus.NOISE_OVERRIDE, bus.ID, bus.ERROR):
+
+    # each strobe bit of the configuration registers and IRQ_ENABLE low once
+    run.write(60, bus.ALLOCATION, 0x01FF0007, 0x9)
+    run.write(60, bus.MODULATION, 0x0000AB01, 0x2)
+    run.write(60, bus.MODULATION, 0x0000CD00, 0x1)
+    run.write(60, bus.SYMBOLS, 0x3FFF3FFF, 0x5)
+    run.write(60, bus.SYMBOLS, 0x00000000, 0xA)
+    run.write(60, bus.SCRAMBLING, 0xFFFFFFFF, 0x4)
+    run.write(60, bus.NOISE_CONTROL, 0x00000001, 0xE)
+    run.write(60, bus.IRQ_ENABLE, 0x00000003, 0xE)
+    for address in bus.CONFIG_REGISTERS + (bus.IRQ_ENABLE, bus.ID, bus.ERROR):
         run.read(140, address)
     run.write(150, bus.ERROR, 0x1F)
 
