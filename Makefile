@@ -1,12 +1,37 @@
 include flow/settings.mk
 include flow/stages.mk
 
-.PHONY: synth floorplan pdn place congestion cell-table check-floorplan early ci-flow test-flow-checks bench check-bench unit-tests test
+.PHONY: synth floorplan pdn place clone cts route final gds views signoff own-checks congestion cell-table check-floorplan early ci-flow test-flow-checks bench check-bench unit-tests test check-layout layout-demos scan-shift reset-x gate-demos
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+clone: $(BUILD)/clone.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/$(TOP).gds
+
+# the whole sign-off: the layout to GDS with its views, the sign-off command in
+# both modes at both corners, and the project's own checks. Every part runs,
+# and the target fails if any of them failed.
+SIGNOFF_OUT = build/signoff/full
+signoff: views
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: views
+	status=0; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-layout || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) reset-x NETLIST=$(BUILD)/synth.v GATE_BUILD=build/gate/synth || status=1; \
+	exit $$status
 
 cell-table: $(BUILD)/synth.v
 	cp $(BUILD)/cells_by_unit.csv runs/cells_by_unit.csv
@@ -17,6 +42,18 @@ congestion: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	CHECK_SETTINGS=flow/settings.mk CHECK_FLOORPLAN=$(BUILD)/floorplan.odb CHECK_PLACED=$(BUILD)/place.odb \
 		openroad -python -exit -no_splash scripts/check_floorplan.py
+
+# the layout's own checks, on the final database unless DB and SPEF name
+# another (SPEF= estimates the parasitics). The lane slack table is written
+# beside the database.
+check-layout: DB = $(BUILD)/final.odb
+check-layout: SPEF = $(BUILD)/final.spef
+check-layout:
+	python3 scripts/check_layout.py --db $(DB) --spef "$(SPEF)" --floorplan $(BUILD)/floorplan.odb --table $(basename $(DB)).lane_slack.csv
+
+layout-demos: DB = $(BUILD)/final.odb
+layout-demos:
+	python3 tests/flow/layout_demos.py --db $(DB)
 
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.odb
@@ -44,4 +81,21 @@ unit-tests:
 	python3 tests/unit/front_end/run.py
 	python3 tests/unit/lanes/run.py
 
+# gate-level checks on a netlist, by default the final one of the flow
+NETLIST = $(BUILD)/final.v
+GATE_BUILD = build/gate
+
+scan-shift:
+	python3 tests/gate/scan_shift.py $(NETLIST) --build $(GATE_BUILD)/scan_shift
+
+reset-x:
+	python3 tests/gate/reset_x.py $(NETLIST) --build $(GATE_BUILD)/reset_x
+
+gate-demos:
+	python3 tests/gate/run_demos.py $(NETLIST) --build $(GATE_BUILD)/demos --jobs $(THREADS)
+
 test: check-bench unit-tests ci-flow
+
+# any script in the flow's settings, for reports on a stage's database
+run-script:
+	$(OPENROAD) $(SCRIPT)

@@ -458,6 +458,7 @@ Unit chapters
 
    interface
    floorplan
+   implementation
    units/front_end
    units/dmrs_estimator
    units/qr_unit

@@ -13,6 +13,24 @@ proc read_kit {} {
     }
 }
 
+# the stages after placement repair setup at SS and hold at SS and FF. The
+# SRAM macros have a typical view only, which serves both corners.
+proc read_kit_corners {} {
+    suppress_message STA 1212
+    suppress_message ORD 2011
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+}
+
 # a name in the SDC that matches nothing is only a warning in OpenSTA. Read the
 # constraints with the messages captured and stop on any such warning.
 proc read_constraints {} {

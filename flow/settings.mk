@@ -14,6 +14,10 @@ MACROS = fakeram_256x128 fakeram7_64x256
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SLOW_LIBS = $(foreach vt,$(VT),$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # synthesis
 CLOCK_PERIOD_PS = 941
@@ -58,3 +62,26 @@ PLACE_DENSITY = 0.68
 PLACE_TIMING_DRIVEN = 1
 ROUTING_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
+
+# operand cloning
+OPERAND_REGISTERS = *operand_stage.order_* *candidate_lane.order_* *candidate_lane.operand_*
+OPERAND_LOADS_MAX = 24
+
+# clock trees
+CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CLOCK_WIRE_LAYER = M5
+CLOCK_CLUSTER_SIZE = 20
+CLOCK_CLUSTER_DIAMETER = 40
+BUS_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+BUS_CLOCK_MATCH_PS = 15
+SETUP_MARGIN_PS = 10
+HOLD_MARGIN_PS = 15
+
+# routing
+ROUTE_THREADS = 8
+ROUTE_ITERATIONS = 64
+
+# finishing
+FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+GDS_ALLOW_EMPTY = fakeram.*

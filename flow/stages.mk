@@ -3,11 +3,13 @@ SDC = constraints/gimhaero_mld.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 SIGNOFF_SDC := $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 
-export TOP LANES THREADS BUILD FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS
+export TOP LANES THREADS BUILD FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS RCX_RULES KLAYOUT_TECH CELL_GDS
 export CLOCK_PERIOD_PS ABC_DELAY_PS FLOP_LIB DONT_USE ABC_DRIVER ABC_LOAD_FF TIEHI TIELO MIN_BUFFER
 export UTILISATION ASPECT CORE_HEIGHT_MIN CORE_MARGIN REGION_SHARES PIN_CHANNEL TAPPED_BAND MACRO_HALO
 export MACRO_GRID MACRO_CHANNEL MACRO_QUEUE_A MACRO_QUEUE_B TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH PIN_LAYER_WEST PIN_LAYER_NORTH_SOUTH SCAN_CHAINS
 export TOP_SIGNAL_LAYER SUPPLY_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTING_LAYERS CLOCK_LAYERS
+export OPERAND_REGISTERS OPERAND_LOADS_MAX CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_WIRE_LAYER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
+export BUS_CLOCK_DELAY_BUFFER BUS_CLOCK_MATCH_PS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ITERATIONS FILL_CELLS GDS_ALLOW_EMPTY
 export SDC SIGNOFF_SDC
 export RTL_FILES
 export QT_QPA_PLATFORM = offscreen
@@ -51,3 +53,52 @@ $(BUILD)/place.digest: $(BUILD)/pdn.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.digest
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 	python3 scripts/paths_by_unit.py $(BUILD)/place.paths.rpt >$(BUILD)/place.paths_by_unit.csv
+
+$(BUILD)/clone.digest: $(BUILD)/place.odb FORCE
+	$(call digest,$(BUILD)/place.odb flow/common.tcl flow/edit.tcl flow/clone.tcl $(SDC_FILES),OPERAND_REGISTERS OPERAND_LOADS_MAX SETUP_MARGIN_PS THREADS)
+
+$(BUILD)/clone.odb: $(BUILD)/clone.digest
+	$(OPENROAD) -log $(BUILD)/clone.log flow/clone.tcl
+
+$(BUILD)/cts.digest: $(BUILD)/clone.odb FORCE
+	$(call digest,$(BUILD)/clone.odb flow/common.tcl flow/edit.tcl flow/cts.tcl $(SDC_FILES),CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_WIRE_LAYER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER BUS_CLOCK_DELAY_BUFFER BUS_CLOCK_MATCH_PS SETUP_MARGIN_PS HOLD_MARGIN_PS THREADS)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.digest
+	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+
+$(BUILD)/route.digest: $(BUILD)/cts.odb FORCE
+	$(call digest,$(BUILD)/cts.odb flow/common.tcl flow/route.tcl $(SDC_FILES),ROUTING_LAYERS CLOCK_LAYERS ROUTE_ITERATIONS ROUTE_THREADS)
+
+# detailed routing runs on ROUTE_THREADS, pinned like THREADS so that a run
+# repeats exactly
+$(BUILD)/route.odb: $(BUILD)/route.digest
+	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/route.log flow/route.tcl
+
+$(BUILD)/final.digest: $(BUILD)/route.odb FORCE
+	$(call digest,$(BUILD)/route.odb flow/common.tcl flow/finish.tcl $(SDC_FILES),FILL_CELLS TAP_CELL)
+
+$(BUILD)/final.odb: $(BUILD)/final.digest
+	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
+
+# GDS: the DEF's cells replaced by the platform's layouts. The KLayout
+# technology is written at run time with the kit's LEF paths, since its reader
+# finds LEF files relative to the DEF.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD)/klayout.lyt \
+		--lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }
+
+$(BUILD)/views/$(TOP)_slow.lib: $(BUILD)/final.odb
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/views_slow.log flow/views.tcl
+
+$(BUILD)/views/$(TOP)_fast.lib: $(BUILD)/final.odb
+	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/views.tcl
+
+$(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib
+	cp $(BUILD)/final.gds $@
+	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
+	cp $(BUILD)/final.spef $(BUILD)/views/$(TOP).spef
+	cp $(BUILD)/final.sdc $(BUILD)/views/$(TOP).sdc
+	cp $(BUILD)/clones.csv $(BUILD)/views/$(TOP).clones.csv

@@ -2,6 +2,9 @@ include = "signoff/gimhaero_mld.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
+# 82,000 cells and eight macros: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
@@ -24,6 +27,13 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/gimhaero_mld.sdc"]
 vars = { MODE = "shift" }
+
+# feed points: the modem top is taken to feed each rail from a bump array of
+# about 50 um pitch, so each rail has a point on every second of its M9 straps
+# in two rows, the two rails staggered by one strap
+[power]
+sources.VDD = [["M9", 12.28, 26.50], ["M9", 55.48, 26.50], ["M9", 98.68, 26.50], ["M9", 141.88, 26.50], ["M9", 185.08, 26.50], ["M9", 228.28, 26.50], ["M9", 271.48, 26.50], ["M9", 314.68, 26.50], ["M9", 357.88, 26.50], ["M9", 401.08, 26.50], ["M9", 12.28, 79.40], ["M9", 55.48, 79.40], ["M9", 98.68, 79.40], ["M9", 141.88, 79.40], ["M9", 185.08, 79.40], ["M9", 228.28, 79.40], ["M9", 271.48, 79.40], ["M9", 314.68, 79.40], ["M9", 357.88, 79.40], ["M9", 401.08, 79.40]]
+sources.VSS = [["M9", 30.68, 26.50], ["M9", 73.88, 26.50], ["M9", 117.08, 26.50], ["M9", 160.28, 26.50], ["M9", 203.48, 26.50], ["M9", 246.68, 26.50], ["M9", 289.88, 26.50], ["M9", 333.08, 26.50], ["M9", 376.28, 26.50], ["M9", 30.68, 79.40], ["M9", 73.88, 79.40], ["M9", 117.08, 79.40], ["M9", 160.28, 79.40], ["M9", 203.48, 79.40], ["M9", 246.68, 79.40], ["M9", 289.88, 79.40], ["M9", 333.08, 79.40], ["M9", 376.28, 79.40]]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,124 @@
+Implementation
+==============
+
+The layout is built by one OpenROAD script a stage, each reading the database
+of the stage before it and writing its own. The stages after placement are
+described here, with the figures of the recorded run in ``runs/``. Settings are
+in ``flow/settings.mk`` under the name of their stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+   * - operand cloning
+     - ``flow/clone.tcl``
+     - ``clone.odb``
+   * - clock trees and repair
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+   * - global and detailed routing
+     - ``flow/route.tcl``
+     - ``global_route.odb``, ``route.odb``
+   * - fill, extraction and reports
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.sdc``
+   * - GDS
+     - the platform's ``def2stream.py`` in KLayout
+     - ``final.gds``
+   * - hand-off views
+     - ``flow/views.tcl``, one session a corner
+     - ``views/``
+
+Operand cloning
+---------------
+
+Every lane reads the operand registers of the operand stage (the per-level
+products, ``z1``, ``z2`` and the thresholds) in every cycle, so each of their
+bits fans out across the lane zone. The clone stage counts the loads of each
+operand register on the placed database, where a load is an input pin reached
+through buffers alone, so a buffer tree does not hide a load. The next link of
+the scan chain counts against the limit of the original.
+
+A register with more than 24 loads is copied. Its loads are sorted from west
+to east and cut into groups of equal size, and each group is driven by one
+copy, placed at the centre of the group. Every copy shares clock, data, scan
+enable and scan input with its original, so the two hold the same value in
+both modes and the scan chains are unchanged. Buffers left without loads are
+removed. The copies and their drivers are then sized again by
+``repair_timing`` on placed timing, because a one-drive flop now reaches a
+dozen loads without the buffer trees of placement.
+
+The clone record (``clones.csv``) lists each operand register with its loads
+before cloning, the number of copies and the loads of each copy after. It goes
+to the top with the hand-off views.
+
+Clock trees
+-----------
+
+``clk`` and ``aclk`` enter on the west edge and get separate trees from the
+tree builder. Its H-tree cuts the core along the long axis first, so the
+``clk`` trunk runs east to west through the middle of the core. Clock wires
+are estimated on M5, the layer the tree is routed on, since the platform's
+average clock resistance is about 2.5 times higher. Sinks are clustered in
+groups of 20 within 40 um, under a ``BUFx12f`` root and ``BUFx4`` to
+``BUFx12f`` buffers.
+
+The SRAM clock pins are disconnected before the tree is built, because the
+builder would put the eight macros on a tree of their own, clocked well before
+the registers that read them. Each is then joined to the leaf of its own clock
+net's tree whose driver lies nearest to the pin.
+
+The ``aclk`` tree has 240 sinks and reaches them about 425 ps before the
+``clk`` tree reaches the core registers. Buffers are added at the ``aclk``
+port until the mean insertion delays of the two clocks agree within 15 ps, so
+that the paths between the clocks see no skew between the trees. The count is
+found from the measured delay of a buffer in the chain.
+
+Scan chains
+-----------
+
+The chains are stitched by location after global placement (see
+:doc:`floorplan`). Once the tree exists, each chain keeps its flip-flops, so
+its length and balance are unchanged, and is linked again clock leaf by clock
+leaf, in the order in which the leaves first appear along it. Most links then
+join two flip-flops on the same leaf and see no skew in shift mode, which
+leaves hold buffers only at the changes of leaf. The last flip-flop of a chain
+stays last, since placement chose it clear of the synchronizers.
+
+Timing repair
+-------------
+
+After the tree the SDC is read again with ``clock_tree_built`` set, so the port
+budgets count from the mean clock arrival of the built tree. Setup is repaired
+at the slow corner with a margin of 10 ps, and hold at both corners with a
+margin of 15 ps. The scan enable is released from its case analysis for the
+hold repair, so that the shift paths get their hold buffers too. The same
+repair runs again on the parasitics of global routing, inside an incremental
+global route.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing uses the
+same capacity adjustment of 0.25 as placement. The technology LEF of the kit
+has no antenna rules, so the antenna check runs but has nothing to repair.
+Detailed routing runs on eight threads, pinned like the other stages so that a
+run repeats exactly.
+
+Fill, extraction and views
+--------------------------
+
+Every empty site is filled with ``FILLERxp5`` and ``FILLER`` cells after
+routing. Decap cells are not used, since placed after routing they can break
+spacing to the wires already drawn. The parasitics are extracted with the
+platform's rules, and the same SPEF serves both corners because the kit has one
+set of rules.
+
+The GDS replaces each cell of the DEF by the platform's layout. The SRAM
+macros have no layout in the kit and stay empty boxes in the GDS. The Liberty
+views are written one corner a session, because with both corners loaded the
+fast view takes the slow clock-to-output delays. Inputs are given a sharp edge
+for the views, since the driving cell of the clock ports would otherwise be
+counted into every arc.

@@ -1,0 +1,267 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] edit.tcl]
+
+read_kit_corners
+read_db $build/clone.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# clock wires are estimated on the layer that the tree is routed on, not with
+# the platform's average clock resistance, which is about 2.5 times higher.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# SRAM clock pins
+# the tree builder would put the eight macros on a tree of their own, clocked
+# well before the registers that read them. Their clock pins leave the net
+# before the tree is built and join the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+# clock trees
+# clk and aclk enter on the west edge and get separate trees. The builder's
+# H-tree cuts the 4:1 core along its long axis first, so the clk trunk runs
+# east-west through the middle of the core and its branches stay short.
+clock_tree_synthesis \
+    -root_buf $::env(CLOCK_ROOT_BUFFER) \
+    -buf_list $::env(CLOCK_BUFFERS) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+    -balance_levels \
+    -apply_ndr none
+write_checkpoint cts_tree
+
+# the leaf nets of a clock net's tree, each with its driver
+proc leaf_nets {net} {
+    set leaves {}
+    set below 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            # the builder's dummy loads have no output net
+            set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+            if {[$output getNet] eq "NULL"} {
+                continue
+            }
+            lappend leaves {*}[leaf_nets [$output getNet]]
+            set below 1
+        }
+    }
+    if {!$below} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        return [list $x $y]
+    }
+    return {0 0}
+}
+
+# each SRAM joins the leaf of its own clock net's tree whose driver is nearest
+foreach {inst net} $sram_clocks {
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set best $net
+    set best_distance inf
+    foreach leaf [leaf_nets $net] {
+        lassign [driver_location $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm clk] connect $best
+    puts "[$inst getName] clock on [$best getName]"
+}
+
+# scan chains by clock leaf
+# the chains were cut by location after placement. Each keeps its flops, so
+# the balance stays, and is linked again leaf by leaf, in the order in which
+# the leaves first appear along it, so that most links join two flops on the
+# same leaf and see no skew between subtrees in shift mode. The last flop
+# stays last, since placement chose it clear of the synchronizers.
+# the next flop of a chain, behind buffers that placement may have added
+proc next_flop {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && ![string match *_clone* [$inst getName]]} {
+            return $inst
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            set found [next_flop [[$inst findITerm Y] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+proc chain_flops {chain} {
+    global block
+    set flops {}
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    while {[set next [next_flop $net]] ne ""} {
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $flops
+}
+
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set flops [chain_flops $chain]
+    set leaves {}
+    foreach flop [lrange $flops 0 end-1] {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ordered [concat {*}[dict values $leaves] [lindex $flops end]]
+    set output [[$block findBTerm scan_out\[$chain\]] getNet]
+    set driver [lindex [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+    foreach flop $ordered {
+        [$flop findITerm SI] disconnect
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous
+    puts "scan chain $chain: [llength $ordered] flops on [dict size $leaves] clock leaves"
+}
+
+# buffers that only carried a link before
+puts "buffers left without loads: [remove_unloaded_buffers] removed"
+
+# propagated clocks and the port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# bus clock insertion
+# the aclk tree is small and would reach its registers well before the clk
+# tree reaches the core registers. Buffers at its root delay it until the two
+# mean insertion delays agree within BUS_CLOCK_MATCH_PS, so that the paths
+# between the clocks see no skew between the trees.
+proc bus_clock_gap {} {
+    return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+}
+
+proc delay_bus_clock {count} {
+    global block added
+    set root [[$block findBTerm aclk] getNet]
+    for {set index 0} {$index < $count} {incr index} {
+        set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        lassign [driver_location $root] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BUS_CLOCK_DELAY_BUFFER)] aclk_delay$added]
+        set net [odb::dbNet_create $block aclk_delay$added]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm Y] connect $net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    estimate_parasitics -placement
+    return [bus_clock_gap]
+}
+
+# the buffer next to the port leaves the chain
+proc shorten_bus_clock {count} {
+    global block added
+    set root [[$block findBTerm aclk] getNet]
+    for {set index 0} {$index < $count} {incr index} {
+        incr added -1
+        set buffer [$block findInst aclk_delay$added]
+        set net [[$buffer findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        foreach iterm $loads {
+            $iterm connect $root
+        }
+    }
+    estimate_parasitics -placement
+    return [bus_clock_gap]
+}
+
+# the delay of a buffer in the chain is measured on a first guess and the
+# count corrected from it, three times at most
+set added 0
+set gap [bus_clock_gap]
+puts [format "clk minus aclk mean insertion: %.1f ps" $gap]
+set step 20.0
+for {set round 0} {$round < 3 && abs($gap) > $::env(BUS_CLOCK_MATCH_PS)} {incr round} {
+    set count [expr {int(round($gap / $step))}]
+    if {$count == 0} {
+        break
+    }
+    set before $gap
+    if {$count > 0} {
+        set gap [delay_bus_clock $count]
+    } else {
+        set gap [shorten_bus_clock [expr {-$count}]]
+    }
+    set step [expr {max(1.0, ($before - $gap) / $count)}]
+    puts [format "aclk delay buffers: %d, gap %.1f ps, %.1f ps a buffer" $added $gap $step]
+}
+puts [format "aclk delay buffers: %d, gap now %.1f ps" $added $gap]
+detailed_placement
+global_connect
+
+# repair after the tree
+# setup at SS, then hold at both corners. The scan enable is left free for the
+# hold repair, so that shift paths get their hold buffers too.
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1
+repair_design
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_PS) / 1.0}] -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) / 1.0}] -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies cts
+check_constrained cts
+
+write_checkpoint cts
+
+# reports
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $build/cts.skew.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/cts.timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $build/cts.hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
