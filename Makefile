@@ -1,30 +1,31 @@
 include flow/settings.mk
 include flow/stages.mk
 
-.PHONY: synth floorplan pdn place clone cts route final gds views signoff own-checks congestion cell-table check-floorplan early ci-flow test-flow-checks bench check-bench unit-tests test check-layout layout-demos scan-shift reset-x gate-demos
+.PHONY: synth floorplan pdn place clone cts route eco final gds handoff signoff own-checks congestion cell-table check-floorplan early ci-flow test-flow-checks bench check-bench unit-tests test check-layout layout-demos scan-shift reset-x gate-demos
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 clone: $(BUILD)/clone.odb
+eco: $(BUILD)/eco.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/$(TOP).gds
+handoff: $(BUILD)/views/$(TOP).gds
 
 # the whole sign-off: the layout to GDS with its views, the sign-off command in
 # both modes at both corners, and the project's own checks. Every part runs,
 # and the target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/full
-signoff: views
+signoff: handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: views
+own-checks: handoff
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-layout || status=1; \
@@ -72,7 +73,7 @@ bench:
 	tests/run_bench.sh
 
 check-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
 
 unit-tests:
 	tests/unit/bus/run.sh

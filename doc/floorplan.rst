@@ -30,25 +30,25 @@ of the M4 pitch (0.048 um), and that meets the row grid once in eight rows
 can then be flush with the north edge of the core. The die is the core with a
 margin of 1.08 um on every side (four rows, 20 sites), which holds the pins.
 
-.. list-table:: Outline of the recorded run (LANES = 3)
+.. list-table:: Outline at RTL freeze (LANES = 4)
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cells after scan replacement
-     - 10,939 um2
+     - 11,741.5 um2
    * - macros (six 16.72 x 84.0, two 33.25 x 46.8)
-     - 11,539 um2
+     - 11,539.1 um2
    * - core
-     - 405.76 x 102.60 um (380 rows), 41,631 um2
+     - 411.53 x 104.76 um (388 rows), 43,112 um2, aspect ratio 3.93
    * - die
-     - 407.92 x 104.76 um
+     - 413.69 x 106.92 um
    * - utilization after taps
      - 54.4%
 
 The 94 um minimum holds the two R queues (2 x 46.8 um) in one column and leaves
 a tapped band of at least 10 um under the 84 um bank macros. At this size the
-aspect ratio sets the height, and the band is 18.4 um.
+aspect ratio sets the height, and the band is 20.76 um.
 
 Regions
 -------
@@ -224,8 +224,9 @@ its band and back west along the upper half, so that both ends lie near the
 scan pins on the west edge. A chain never ends on the first stage of a reset
 synchronizer. ``SDFHx1`` has only ``QN``, so every link of a chain inverts.
 
-In the recorded run the core chains hold 682 or 683 flip-flops and chain 15
-holds 239.
+At RTL freeze the core chains hold 710 or 711 flip-flops and chain 15 holds
+240. After the clock tree each chain is linked again leaf by leaf (see
+:doc:`implementation`).
 
 Checks
 ------

@@ -679,6 +679,57 @@ mutant's condition held in 161,495 cycles outside the core reset, with
 with ``active`` high, the ``point`` of lane ``l`` equalled
 ``issue_point_base + l``.
 
+Gate-level and layout checks
+----------------------------
+
+The sign-off command judges the netlists and the layout. The targets that it
+does not measure are held by the project's own scripts, each of which has
+failing demonstrations made at run time from a good database or netlist
+(``make gate-demos`` and ``make layout-demos``). ``make own-checks`` runs them
+all on the final layout, and ``make signoff`` runs them after the sign-off
+command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - check
+     - what is measured
+     - limit
+   * - scan shift (``tests/gate/scan_shift.py``)
+     - each chain traced in the netlist from ``scan_in`` through ``SI`` and
+       ``QN`` to ``scan_out``, then a random pattern shifted through all 16
+       chains in Icarus at 100 MHz with ``scan_en`` high and both resets
+       held, compared at every ``scan_out`` with the inversion count of its
+       chain
+     - no wrong or unknown bit, every scan flop in one chain or a copy of a
+       chained register, core chains within 10%, chain 15 on ``aclk`` alone
+   * - four-state reset (``tests/gate/reset_x.py``)
+     - every register and memory starts unknown, both resets are held for
+       eight cycles, and the control outputs (``elem_ready``, ``llr_valid``,
+       ``llr_last``, the AXI ready, valid and response outputs and ``irq``)
+       are read for 400 cycles after release
+     - never unknown from cycle 6
+   * - utilization (``scripts/check_utilisation.py``)
+     - standard cells, taps and macros over the core, fill and decap left out
+     - 54% within 1 point at the floorplan, the final figure at most the
+       placement density
+   * - SLVT share (``scripts/check_slvt.py``)
+     - SLVT cells over all standard cells, leaving out tap, fill and decap
+     - 32%
+   * - operand fanout (``scripts/check_fanout.py``)
+     - input pins reached from each operand register and each copy through
+       buffers alone
+     - 24
+   * - clock skew (``scripts/check_skew.tcl``)
+     - latest minus earliest late rising arrival at the registers of each
+       clock, propagated, at SS and FF, with the extracted SPEF
+     - 80 ps
+   * - lane slack (``scripts/lane_slack.tcl``)
+     - worst setup slack and TNS at SS at the registers of each lane stage,
+       written as the hand-off table
+     - report, fails when a stage has no register
+
 Readings of the specification
 -----------------------------
 

@@ -1,14 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_kit_corners
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # fill
-# fill cells only, since decap placed after routing can break spacing to the
-# wires already drawn
+# fill cells of every flavour, since a filler must match the implant of its
+# neighbours. Decap cells are left out, because placed after routing they can
+# break spacing to the wires already drawn.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

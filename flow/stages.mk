@@ -74,8 +74,15 @@ $(BUILD)/route.digest: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.digest
 	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/route.log flow/route.tcl
 
-$(BUILD)/final.digest: $(BUILD)/route.odb FORCE
-	$(call digest,$(BUILD)/route.odb flow/common.tcl flow/finish.tcl $(SDC_FILES),FILL_CELLS TAP_CELL)
+# the last misses are repaired on the extracted, routed database
+$(BUILD)/eco.digest: $(BUILD)/route.odb FORCE
+	$(call digest,$(BUILD)/route.odb flow/common.tcl flow/eco.tcl $(SDC_FILES),ROUTING_LAYERS CLOCK_LAYERS ROUTE_ITERATIONS ROUTE_THREADS)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.digest
+	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/eco.log flow/eco.tcl
+
+$(BUILD)/final.digest: $(BUILD)/eco.odb FORCE
+	$(call digest,$(BUILD)/eco.odb flow/common.tcl flow/finish.tcl $(SDC_FILES),FILL_CELLS TAP_CELL)
 
 $(BUILD)/final.odb: $(BUILD)/final.digest
 	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
@@ -96,9 +103,13 @@ $(BUILD)/views/$(TOP)_slow.lib: $(BUILD)/final.odb
 $(BUILD)/views/$(TOP)_fast.lib: $(BUILD)/final.odb
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/views.tcl
 
+# the lane slack table goes with the views; a failure to write it is judged by
+# check-layout, so it does not stop the hand-off here
 $(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib
 	cp $(BUILD)/final.gds $@
 	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
 	cp $(BUILD)/final.spef $(BUILD)/views/$(TOP).spef
 	cp $(BUILD)/final.sdc $(BUILD)/views/$(TOP).sdc
 	cp $(BUILD)/clones.csv $(BUILD)/views/$(TOP).clones.csv
+	-python3 scripts/check_layout.py --db $(BUILD)/final.odb --spef $(BUILD)/final.spef --floorplan $(BUILD)/floorplan.odb \
+		--only lane_slack --table $(BUILD)/views/$(TOP).lane_slack.csv

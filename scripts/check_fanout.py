@@ -11,7 +11,7 @@ GROUPS = ["order_r12_re_products", "order_r12_im_products", "order_r22_products"
           "order_z1_re_negated", "order_z1_im_negated", "order_z2_re", "order_z2_im", "order_r11",
           "operand_z2_re", "operand_z2_im", "operand_r11_products"]
 
-# Synthesis names each register after the wire that it drives, so the stage's
+# synthesis names each register after the wire that it drives, so the stage's
 # output registers carry the port names of lane 0 (lane[0].candidate_lane.
 # order_r22_products[5]) and only its internal ones keep operand_stage. The
 # cloning step adds _clone<N> to the copies.

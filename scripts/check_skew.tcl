@@ -26,11 +26,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # parasitics
-# The kit has one set of extraction rules, so the slow corner's SPEF serves
+# the kit has one set of extraction rules, so the slow corner's SPEF serves
 # the fast corner too.
 source scripts/parasitics.tcl
 
-# The clock port of a sink, through buffers, inverters and clock gates. The
+# the clock port of a sink, through buffers, inverters and clock gates. The
 # arrival is read for the rising edge, so an inverting path is refused.
 proc clock_port {iterm} {
     set net [$iterm getNet]

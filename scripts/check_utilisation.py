@@ -54,7 +54,7 @@ if abs(floorplan - TARGET) > TOLERANCE:
     print(f"FAIL utilisation: floorplan {floorplan:.2f}%, target {TARGET:g}% +- {TOLERANCE:g}")
     failed = True
 
-# The flow only adds cells after the floorplan, so a final figure below it
+# the flow only adds cells after the floorplan, so a final figure below it
 # means cells went missing. Above the global placement density the cells
 # added after placement no longer fit where the placer spread them.
 if final < floorplan - TOLERANCE:

@@ -7,7 +7,7 @@ if {![file exists $::env(CHECK_DB)]} {
 read_kit
 read_db $::env(CHECK_DB)
 
-# Before the clock tree the clocks stay ideal (CHECK_CLOCKS=ideal), after it
+# before the clock tree the clocks stay ideal (CHECK_CLOCKS=ideal), after it
 # they are propagated.
 set clocks [expr {[info exists ::env(CHECK_CLOCKS)] ? $::env(CHECK_CLOCKS) : "propagated"}]
 switch $clocks {
@@ -23,7 +23,7 @@ switch $clocks {
 # parasitics
 source scripts/parasitics.tcl
 
-# Stages of the lane pipeline, each with the registers loaded at the end of
+# stages of the lane pipeline, each with the registers loaded at the end of
 # its cycle. Synthesis names a register after the wire that it drives, so the
 # read data registers appear as operand_stage.entry_a and entry_b, the stage 1
 # register under the ports of lane 0, the issue state as issue_*, and the lane

@@ -5,10 +5,14 @@ related_clocks = [["clk", "aclk"]]
 # 82,000 cells and eight macros: every tool gets four times its usual time
 patience = 4
 
+# the flow's build folder, which make passes on
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
