@@ -177,7 +177,7 @@ proc delay_bus_clock {count} {
         set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         lassign [driver_location $root] x y
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BUS_CLOCK_DELAY_BUFFER)] aclk_delay$added]
-        set net [odb::dbNet_create $block aclk_delay$added]
+        set net [odb::dbNet_create $block aclk_delayed$added]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $root
         [$buffer findITerm Y] connect $net

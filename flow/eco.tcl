@@ -27,7 +27,11 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted wires
-# only the endpoints that still miss are touched, and their nets are rerouted
+# only the endpoints that still miss are touched, and their nets are rerouted.
+# The routed database keeps no global routes, which the resizer needs to
+# rebuffer a net (RSZ-0074), so they are made again first.
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -max_passes 10
 unset_case_analysis [get_ports scan_en]

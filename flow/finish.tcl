@@ -16,6 +16,17 @@ global_connect
 check_supplies final
 check_grid final
 check_macros
+
+# a net named like an instance is refused by Verilog readers, and a SPEF reads
+# its nodes as the instance's pins, so every such net gets a suffix
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
 write_checkpoint final
 write_def $build/final.def
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $build/final.v

@@ -11,3 +11,4 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 9,abc_delay_target,after e7f5d99 (edits in progress),3,76969,placement (CI),wirelength,-200.5,-10.3,not run,,,41631,54.4
 10,place_lanes3,after e7f5d99 (edits in progress),3,76969,placement and global route,timing-driven,19.1,0.0,not run,0,not run,41631,54.4
 11,place_lanes4,75b677b,4,82274,placement,timing-driven,22.1,0.0,not run,,not run,43112,54.0
+12,clone_and_tree; signoff_run12,75b677b (scripts before a5709a1),4,82274,GDS and sign-off run,timing-driven,-106.1,-0.58,-29.5,0,0 (router),43112,56.2

@@ -8,48 +8,77 @@ slices the other layer exactly, so the max-log LLRs of both layers of 64-QAM or
 256-QAM are exact. The block is a flat ASAP7 design with eight SRAM macros,
 built for 1.0625 GHz at the SS corner. It is not signed off.
 
-![placed layout](runs/place_lanes4.png)
+![routed layout](runs/route_run12.png)
 
-The picture is the placed four-lane block of run 11 (macros, standard cells
-and pins; no clock tree or routing yet).
+The picture is the routed four-lane block of run 12 (macros, standard cells
+and signal wires, without the power grid).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps (placed WNS no worse than -47 ps) | +22.1 ps, TNS 0 (placement, ideal clocks) | run 11, 75b677b |
-| 256-QAM element rate | at most 183 cycles an element | 128 cycles | bench `test=workload`, 75b677b |
-| lane latency | at most 10 cycles, equal to the model | 9 cycles, equal | lane unit test, 75b677b |
-| size | about 49,000 cells | 82,274 cells (lane zone 46,645) | run 11, 75b677b |
-| SLVT share | at most 32% of cells | 19.7% | run 11, 75b677b |
-| starting utilisation | 54% | 54.0% at the floorplan, 55% placed | run 11, 75b677b |
-| longest `elem_ready` stall at the carrier's rate | stated in the front end chapter | 0 cycles (REs spread evenly) | bench `test=realtime`, 75b677b |
-| testbench | every LLR and beat cycle equal to the model | 12 of 12 runs pass | `signoff --only bench`, 75b677b |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent), 18 of 20 | `signoff --only mutants`, 75b677b |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; gatesim, rtl, structure, slack, clocks, electrical and record fail | run 12, RTL of 75b677b |
+| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | -106.1 ps at SS (41 endpoints, -576 ps in all), +104.8 ps at TT, +154.5 ps at FF | run 12, sign-off |
+| hold at SS and FF | hold slack of 0 or more | -15.5 ps at SS, -29.5 ps at FF (273 endpoints) | run 12, sign-off |
+| static IR drop | at most 3% per rail, 3 mW an SRAM | VDD 2.85%, VSS 2.28% | run 12, sign-off |
+| DRC, LVS | no error class beyond a stock block's | 0 and pass | run 12, sign-off |
+| clock skew | at most 80 ps | clk registers 133.6 ps at SS, 109.3 ps at FF; aclk 6.6 ps | run 12, `make check-layout` |
+| operand fanout after cloning | at most 24 loads | 25 on one register, 24 or fewer on the other 846 | run 12, `make check-layout` |
+| 256-QAM element rate | at most 183 cycles an element | 128 cycles | bench `test=workload` |
+| lane latency | at most 10 cycles, equal to the model | 9 cycles, equal | lane unit test |
+| size | about 49,000 cells | 82,274 cells after synthesis (lane zone 46,645) | run 11 |
+| SLVT share | at most 32% of cells | 13.2% routed (19.7% after synthesis) | run 12 |
+| starting utilisation | 54% | 54.4% at the floorplan, 56.2% routed | run 12 |
+| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 531,065 um of wire | run 12, sign-off |
+| lane slack by stage | reported for the hand-off | stage 4 at -16.0 ps, the others +9.0 ps or more | run 12, `make check-layout` |
+| longest `elem_ready` stall at the carrier's rate | stated in the front end chapter | 0 cycles (REs spread evenly) | bench `test=realtime` |
+| testbench | every LLR and beat cycle equal to the model | 12 of 12 runs pass | `signoff --only bench` |
+| coverage | 90% of lines and branches | 100% of both | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent), 18 of 20 | `signoff --only mutants` |
 
-Every other target (hold at SS and FF, clock skew, IR drop, clone fanout,
-DRC, LVS) needs the clock tree and the routed layout, which do not exist yet.
+Run 12 is the first pass through every stage. Its clone and clock-tree stages
+are earlier versions of the committed scripts (`runs/clone_and_tree.rst`), and
+it skipped the ECO stage. The sign-off verdict of its layout is in
+`runs/signoff_run12.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit 75b677b. No RTL file has changed since, and the
+routed runs call for no RTL change. The worst setup paths after routing are
+long wires in the front end and the threshold comparisons of lane stage 4,
+which met timing at placement (+22.1 ps) and after the clock tree
+(+13.6 ps). The hold misses and the skew come from the clock tree, whose
+registers in the front end arrive up to 134 ps apart. Both are work for the
+scripts, not the RTL.
+
+At freeze the synthesized standard cells take 10,947 um2 (11,742 um2 after
+scan replacement) and the eight macros 11,539 um2. With the starting
+utilization of 54% and the floorplan's height rule (the larger of 94 um and
+the height for an aspect ratio of 4, in whole rows, plus up to seven rows to
+put the bank on the macro pin grid), the core is 411.53 x 104.76 um
+(43,112 um2, aspect ratio 3.93) and the die 413.69 x 106.92 um. The outline
+is now fixed.
 
 ## What is closed and what is open
 
 Closed: the specification with its interface and unit chapters, the
 bit-exact and cycle-exact model, the full RTL at `LANES = 4`, the top-level
-testbench with twelve runs against the model, the unit testbenches, the
-constraints for both modes, and the flow through placement on the designed
-floorplan with its own checks.
+testbench with twelve runs against the model at full line and branch
+coverage, the unit testbenches, the constraints for both modes, the flow from
+synthesis to GDS and the hand-off views, and the project's own checks.
 
-Open, each listed in `signoff/pending` or in the run records:
+Open, each listed in `signoff/pending` with its figure:
 
+- The block is not signed off. Setup, hold, clock skew and one operand fanout
+  miss after routing (table above).
 - The block has about 82,000 cells against the planned 49,000. Three lanes
   would give about 77,000 but stall the FFT for 1.5 symbols in every slot at
   the carrier's rate (`runs/synthesis_lanes.rst`).
 - The locked limits plan 98,000 cells, twice the requirements' figure.
 - 64-QAM runs at 94 cycles an element, set by the QR unit, instead of the
   lanes' 32 (specification, section Clocks and throughput).
-- Scan is stitched by the placement script, but no scan shift simulation or
-  four-state reset simulation has been run, and no clock tree, routing,
-  sign-off timing, gate-level simulation, equivalence or layout check exists
-  yet.
+- No `make signoff` run has yet been made from a clean checkout with the
+  committed scripts.
 
 ## Layout of the repository
 
@@ -78,8 +107,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: `signoff --only lock,design,bench,mutants`, the unit testbenches, and `make ci-flow` |
+| `make test` | what CI runs: `signoff --only lock,design,bench,coverage,mutants`, the unit testbenches, and `make ci-flow` |
 | `make ci-flow` | the flow through placement without the timing-driven mode, its own checks, `signoff run --early` on the placed database, the floorplan and scan check, and the failing demonstrations of the own checks |
 | `make bench` | builds and runs the top-level testbench |
-| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow, each stage saving a checkpoint in `build/flow/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `clone`, `cts`, `route`, `eco`, `final`, `gds` | the flow, each stage saving a database in `build/flow/` and starting from the last stage whose inputs changed |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, clone record and lane slack table in `build/flow/views/` |
+| `make signoff` | the whole flow to the hand-off views, then `signoff run` in both modes at both corners and `make own-checks` |
+| `make own-checks` | the floorplan and scan check, the layout checks, the scan shift simulation and the four-state reset simulation on the final layout |
+| `make gate-demos`, `make layout-demos` | the failing demonstrations of the gate-level and layout checks |
 | `python3 tests/generate_vectors.py` | writes the testbench vectors in `tests/cases/top/` from the model |
