@@ -21,6 +21,9 @@ in ``flow/settings.mk`` under the name of their stage.
    * - global and detailed routing
      - ``flow/route.tcl``
      - ``global_route.odb``, ``route.odb``
+   * - ECO on the routed database
+     - ``flow/eco.tcl``
+     - ``eco.odb``
    * - fill, extraction and reports
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.sdc``
@@ -107,6 +110,17 @@ has no antenna rules, so the antenna check runs but has nothing to repair.
 Detailed routing runs on eight threads, pinned like the other stages so that a
 run repeats exactly.
 
+ECO on the routed database
+--------------------------
+
+The last misses are repaired on the routed database. Its wires are extracted
+with the platform's rules and the SPEF is read at both corners. Setup is then
+repaired by sizing and pin swaps alone, because rebuffering needs the global
+routes of a net, which a routed database lacks (``RSZ-0074``). Hold is
+repaired with buffers. Every net on a new, resized or moved cell loses its
+wires, and the incremental global route and the detailed router draw them
+again, while every other wire stays.
+
 Fill, extraction and views
 --------------------------
 
@@ -115,6 +129,10 @@ routing. Decap cells are not used, since placed after routing they can break
 spacing to the wires already drawn. The parasitics are extracted with the
 platform's rules, and the same SPEF serves both corners because the kit has one
 set of rules.
+
+A net that has the name of an instance is renamed with a suffix before the
+netlist is written, since Verilog readers refuse the pair and a SPEF reads the
+net's nodes as pins of the instance.
 
 The GDS replaces each cell of the DEF by the platform's layout. The SRAM
 macros have no layout in the kit and stay empty boxes in the GDS. The Liberty

@@ -28,12 +28,10 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted wires
 # only the endpoints that still miss are touched, and their nets are rerouted.
-# The routed database keeps no global routes, which the resizer needs to
-# rebuffer a net (RSZ-0074), so they are made again first.
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
-global_route
+# Setup is repaired by sizing and swaps alone, since rebuffering needs the
+# global routes of a net, which a routed database lacks (RSZ-0074).
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffering -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0
 set_case_analysis 0 [get_ports scan_en]

@@ -85,7 +85,9 @@ a handshake appears in cycle 0 or 1 (``ERROR cycle 0: beat 0 left the port,
 expected in cycle 1584``). The interface chapter judges the ports from cycle
 6, the first cycle in which both domains have been reset, and the bench now
 does the same for these checks, as it already did for ``elem_ready`` and
-``irq``. The bench passes on the RTL after the change (12 of 12, 28.2 s).
+``irq``. The bench passes on the RTL after the change (12 of 12, 28.2 s), and
+``signoff run --only gatesim`` on the same two netlists then passed all 24
+items (every run from three random starts and from all ones, 985 s).
 
 ``rtl``: 2,456 of 11,130 registers' next states differ from the RTL and 201
 RTL registers have no partner in the netlist, most of them in the front end
@@ -96,7 +98,8 @@ registers. It was not investigated further in this run.
 
 ``structure``: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and the
 address bits 1:0 are unread, both as the interface chapter specifies. They
-are now listed under ``[[allow]]`` with that reason.
+are now listed under ``[[allow]]`` with that reason, and ``signoff run
+--only structure`` on the same layout then passed 7 of 7 items.
 
 ``record``: no ``runs/signoff.csv`` exists yet, so there is nothing to hold
 the figures to.
