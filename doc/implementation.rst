@@ -25,7 +25,7 @@ in ``flow/settings.mk`` under the name of their stage.
      - ``flow/eco.tcl``
      - ``eco.odb``
    * - fill, extraction and reports
-     - ``flow/finish.tcl``
+     - ``flow/finish.tcl``, from ``route.odb`` or ``eco.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.sdc``
    * - GDS
      - the platform's ``def2stream.py`` in KLayout
@@ -119,7 +119,14 @@ repaired by sizing and pin swaps alone, because rebuffering needs the global
 routes of a net, which a routed database lacks (``RSZ-0074``). Hold is
 repaired with buffers. Every net on a new, resized or moved cell loses its
 wires, and the incremental global route and the detailed router draw them
-again, while every other wire stays.
+again.
+
+The stage is not yet part of the default flow. In its first trial the
+detailed router assigned tracks to every net again instead of the 1,184
+rerouted ones and reported over a million markers a third of the way through
+its first iteration, so it was stopped (``runs/route_run13.rst``). The
+setting ``FINISH_FROM`` selects the database that the finish stage reads, and
+is ``route`` until the ECO's routing converges.
 
 Fill, extraction and views
 --------------------------

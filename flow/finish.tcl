@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_kit_corners
-read_db $build/eco.odb
+read_db $build/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl

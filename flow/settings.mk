@@ -83,5 +83,8 @@ ROUTE_THREADS = 8
 ROUTE_ITERATIONS = 64
 
 # finishing
+# the stage whose database is filled and extracted: route, or eco once its
+# detailed route converges (runs/route_run13.rst)
+FINISH_FROM = route
 FILL_CELLS = $(foreach vt,$(VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY = fakeram.*

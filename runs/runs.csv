@@ -12,3 +12,4 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 10,place_lanes3,after e7f5d99 (edits in progress),3,76969,placement and global route,timing-driven,19.1,0.0,not run,0,not run,41631,54.4
 11,place_lanes4,75b677b,4,82274,placement,timing-driven,22.1,0.0,not run,,not run,43112,54.0
 12,clone_and_tree; signoff_run12,75b677b (scripts before a5709a1),4,82274,GDS and sign-off run,timing-driven,-106.1,-0.58,-29.5,0,0 (router),43112,56.2
+13,route_run13,75b677b (scripts of a5709a1),4,82274,GDS and sign-off subset (slack clocks electrical routing placement); ECO stopped,timing-driven,-154.5,-0.91,-49.5,0,0 (router),43112,57

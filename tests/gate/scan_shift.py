@@ -94,7 +94,23 @@ def structure(design):
     if unscanned:
         faults.append(f"{len(unscanned)} registers without a scan input, such as {unscanned[:3]}")
     # an operand register's copies take their scan input from their data
-    # input, so they follow the original outside every chain
+    # input, so they follow the original outside every chain. Nets are
+    # compared at their source, since repair may buffer one pin and not the
+    # other.
+    def source(net):
+        for _ in range(64):
+            driver = design.driver.get(net)
+            if driver is None:
+                return net
+            inst, pin = driver
+            if inst == "assign":
+                net = pin
+            elif gate.BUFFER.match(inst.cell):
+                net = design.net_of(inst, "A")
+            else:
+                return net
+        return net
+
     for inst in registers:
         match = COPY.match(inst.name)
         if not match or inst.name in owner:
@@ -102,9 +118,10 @@ def structure(design):
         original = design.instances.get(match.group(1))
         if original is None:
             faults.append(f"copy {inst.name} has no original")
-        elif design.net_of(inst, "SI") != design.net_of(inst, "D"):
+        elif source(design.net_of(inst, "SI")) != source(design.net_of(inst, "D")):
             faults.append(f"copy {inst.name} takes its scan input from another net than its data")
-        elif any(design.net_of(inst, pin) != design.net_of(original, pin) for pin in ("CLK", "D", "SE")):
+        elif any(source(design.net_of(inst, pin)) != source(design.net_of(original, pin)) for pin in ("D", "SE")) \
+                or gate.clock_root(design, design.net_of(inst, "CLK")) != gate.clock_root(design, design.net_of(original, "CLK")):
             faults.append(f"copy {inst.name} differs from {original.name} at its clock, data or scan enable")
         else:
             owner[inst.name] = f"copy of {original.name}"

@@ -22,8 +22,10 @@ and signal wires, without the power grid).
 | hold at SS and FF | hold slack of 0 or more | -15.5 ps at SS, -29.5 ps at FF (273 endpoints) | run 12, sign-off |
 | static IR drop | at most 3% per rail, 3 mW an SRAM | VDD 2.85%, VSS 2.28% | run 12, sign-off |
 | DRC, LVS | no error class beyond a stock block's | 0 and pass | run 12, sign-off |
-| clock skew | at most 80 ps | clk registers 133.6 ps at SS, 109.3 ps at FF; aclk 6.6 ps | run 12, `make check-layout` |
-| operand fanout after cloning | at most 24 loads | 25 on one register, 24 or fewer on the other 846 | run 12, `make check-layout` |
+| clock skew | at most 80 ps | clk registers 133.6 ps at SS, 109.3 ps at FF (run 12), 154.1 and 154.8 ps (run 13); aclk 6.6 ps | runs 12 and 13, `make check-layout` |
+| operand fanout after cloning | at most 24 loads | 24 at most on all 770 registers and 76 copies (run 13); 25 on one register in run 12 | run 13, `make check-layout` |
+| scan shift through every chain | no wrong or unknown bit | 16 chains of 710 or 711 and 240 flops, 0 wrong | run 13, `make scan-shift` |
+| four-state reset | no control output unknown after reset | none unknown from cycle 6 | runs 12 and 13, `make reset-x` |
 | 256-QAM element rate | at most 183 cycles an element | 128 cycles | bench `test=workload` |
 | lane latency | at most 10 cycles, equal to the model | 9 cycles, equal | lane unit test |
 | size | about 49,000 cells | 82,274 cells after synthesis (lane zone 46,645) | run 11 |
@@ -37,9 +39,12 @@ and signal wires, without the power grid).
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent), 18 of 20 | `signoff --only mutants` |
 
 Run 12 is the first pass through every stage. Its clone and clock-tree stages
-are earlier versions of the committed scripts (`runs/clone_and_tree.rst`), and
-it skipped the ECO stage. The sign-off verdict of its layout is in
-`runs/signoff_run12.rst`.
+are earlier versions of the committed scripts (`runs/clone_and_tree.rst`).
+The sign-off verdict of its layout is in `runs/signoff_run12.rst`. Run 13
+repeats it with the committed stages; its timing is worse (setup -154.5 ps,
+hold -49.5 ps at FF) and it is recorded in `runs/route_run13.rst`, together
+with the first trial of the ECO stage, whose detailed route did not
+converge.
 
 ## RTL freeze
 
@@ -69,8 +74,12 @@ synthesis to GDS and the hand-off views, and the project's own checks.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The block is not signed off. Setup, hold, clock skew and one operand fanout
-  miss after routing (table above).
+- The block is not signed off. Setup, hold, clock skew, clock-pin slew and
+  front-end slews miss after routing (table above), and the comparison of
+  the netlist with the RTL (`rtl`) finds registers that synthesis recoded or
+  merged. The ECO stage repairs setup and hold in its estimate, but its
+  detailed route does not yet converge, so it is left out of the default
+  flow.
 - The block has about 82,000 cells against the planned 49,000. Three lanes
   would give about 77,000 but stall the FFT for 1.5 symbols in every slot at
   the carrier's rate (`runs/synthesis_lanes.rst`).
