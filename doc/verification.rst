@@ -55,7 +55,10 @@ Every run checks the following against the model:
      - its value in every cycle from cycle 6
 
 Cycle 6 is the first cycle in which both domains have been reset after
-power-up (:doc:`interface`, section Resets). A run ends at the end cycle of
+power-up (:doc:`interface`, section Resets). LLR beats and AXI responses are
+judged from cycle 6 too, since from a random start of a gate-level simulation
+the output buffer and the bus interface may hold a valid entry until the
+synchronous reset reaches them. A run ends at the end cycle of
 its file, which lies 400 cycles after the last expected event. Every RE,
 beat and response that the file expects must have been seen by then, so a
 hang fails the run at that point. This end cycle is the watchdog. A run
