@@ -10,15 +10,15 @@ queues, and the lane zone reads the R queues and sends the LLRs north.
 
 The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist
 and the settings in ``flow/settings.mk``. Every macro is found by its master and
-a pattern on its instance name, and every size below is derived by the script,
-so a change of the netlist moves the outline and the regions but not the
-rules.
+a pattern on its instance name, and every region below is derived by the
+script from the outline. The outline itself was derived from the netlist at
+RTL freeze, as described next, and has been fixed since (``CORE_SIZE``).
 
 Outline
 -------
 
-The core area is the area of the standard cells and the macros divided by the
-starting utilization of 54%. The cell area is taken after every flip-flop has
+At RTL freeze the core area was the area of the standard cells and the macros
+divided by the starting utilization of 54%. The cell area is taken after every flip-flop has
 been replaced by its scan flop, so that scan does not raise the utilization
 after the outline is fixed. The core height is the larger of 94 um and the
 height that gives an aspect ratio of 4, rounded up to whole rows of 0.27 um.
@@ -45,6 +45,11 @@ margin of 1.08 um on every side (four rows, 20 sites), which holds the pins.
      - 413.69 x 106.92 um
    * - utilization after taps
      - 54.4%
+
+The outline is now a setting and never grows. Synthesis that keeps every RTL
+register (see :doc:`implementation`) gives 12,145.0 um2 of cells after scan
+replacement, which fills the fixed core to 54.9% (55.3% with taps), within
+1.5 points of the starting utilization.
 
 The 94 um minimum holds the two R queues (2 x 46.8 um) in one column and leaves
 a tapped band of at least 10 um under the 84 um bank macros. At this size the

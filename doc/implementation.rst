@@ -2,8 +2,8 @@ Implementation
 ==============
 
 The layout is built by one OpenROAD script a stage, each reading the database
-of the stage before it and writing its own. The stages after placement are
-described here, with the figures of the recorded run in ``runs/``. Settings are
+of the stage before it and writing its own. Synthesis and the stages after
+placement are described here, with the figures of the recorded run in ``runs/``. Settings are
 in ``flow/settings.mk`` under the name of their stage.
 
 .. list-table::
@@ -34,6 +34,24 @@ in ``flow/settings.mk`` under the name of their stage.
      - ``flow/views.tcl``, one session a corner
      - ``views/``
 
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and flattens it. Every RTL register is
+kept as a flip-flop of its own, under its RTL name, so that the sign-off
+comparison of the RTL with the final netlist can pair the two register by
+register. Yosys's ``synth`` merges registers with equal inputs, removes those
+that never leave their reset value, recodes state machines and folds address
+registers into ROMs, and in runs 12 to 15 the comparison then found 201 RTL
+registers without a partner and 2,455 whose next state differed, among them
+the counters behind every SRAM input. ``flow/synth.tcl`` therefore runs the
+passes of ``synth`` itself, with every flip-flop marked ``keep``, constant
+drivers kept (``-keepdc``) and without ``fsm``, ROM inference or
+``memory_dff``. This gives 11,254 flip-flops for the RTL's 11,254 registers and
+84,861 cells (82,274 before). On the floorplan database of that netlist the
+comparison proved 11,158 registers and all 1,364 SRAM inputs, and the other
+96 (``stage7_cross``) rest on its random runs, which found no difference.
+
 Operand cloning
 ---------------
 
@@ -60,37 +78,54 @@ to the top with the hand-off views.
 Clock trees
 -----------
 
-``clk`` and ``aclk`` enter on the west edge and get separate trees from the
-tree builder. Its H-tree cuts the core along the long axis first, so the
-``clk`` trunk runs east to west through the middle of the core. Clock wires
-are estimated on M5, the layer the tree is routed on, since the platform's
-average clock resistance is about 2.5 times higher. Sinks are clustered in
-groups of 20 within 40 um, under a ``BUFx12f`` root and ``BUFx4`` to
-``BUFx12f`` buffers.
+``clk`` enters on the west edge at mid-height and drives one ``BUFx12f``
+(``clock_root``) beside its pin, so the port sees a short wire and one input.
+From it a spine of ``BUFx12f`` buffers (``clock_spine0`` to ``clock_spine5``)
+runs east every 60 um (``CLOCK_SPINE_PITCH``) at the core's mid-height. Where
+the memory bank covers that line, a spine buffer stands just south of the
+macros, in the southern band. Each spine net drives the wire to the next
+buffer and the branches nearest to it.
+
+The branches are of two kinds. The free registers of each zone (interface and
+memory bank, QR zone, lane zone) hang on one tap buffer (``clock_tap0`` to
+``clock_tap2``) at the centre of those registers. Each of the 34 clock gates is
+moved to the centre of its registers, and gates within 10 um of each other
+(``CLOCK_FEED_RADIUS``) share a ``BUFx8`` feed (``clock_feed``) from the nearest
+spine net. The tree builder then grows one tree below each tap, each gate and
+the ``aclk`` port, and only these, so the spine is kept as drawn. Sinks are
+clustered in groups of 20 within 40 um under ``BUFx4`` to ``BUFx12f``
+buffers. Clock wires are estimated on M5, the layer the tree is routed on,
+since the platform's average clock resistance is about 2.5 times higher.
+
+The builder balances each of these trees on its own, and the branches reach
+their registers at different times: the taps nearer the root and the gates
+with small trees early, the gate of the four lanes (3,096 registers, six
+levels) late. On run 15's placement the latest leaves of the 37 branches lay
+between 256 and 554 ps. Delay buffers (``BUFx8``, about 24 ps each) are then
+put ahead of each early tap or gate until the latest leaf of every branch is
+within one buffer of the latest branch. The count is rounded down and the
+delay of a buffer measured on legal places after each of up to three rounds,
+since a chain cannot be shortened. This took 245 buffers and left the
+branches between 530 and 567 ps. The builder's own trees spread their leaves
+by up to 60 ps where macros stand in the way (the DMRS estimator and the free
+registers of the memory bank). Each leaf more than 25 ps (``CLOCK_BALANCE_PS``)
+before the latest leaf then gets ``BUFx8`` buffers ahead of its registers,
+which took 474 more. In run 15, which balanced leaves alone after the
+builder's own tree, 957 buffers were needed.
 
 The SRAM clock pins are disconnected before the tree is built, because the
 builder would put the eight macros on a tree of their own, clocked well before
 the registers that read them. Each SRAM then gets a ``BUFx8`` of its own beside
-its clock pin, fed from the net that feeds the leaf of its clock net's tree
-whose driver lies nearest. The pin takes 25 fF, and hung directly on a leaf
-it slowed that leaf's edges to over 150 ps after routing (run 13).
+its clock pin, fed from the net that feeds the ``clk`` leaf whose driver lies
+nearest. The pin takes 25 fF, and hung directly on a leaf it slowed that
+leaf's edges to over 150 ps after routing (run 13). An SRAM buffer is fed from
+beside the last delay buffer of its leaf once the leaves are balanced.
 
-The builder balances each gated net on its own, so the gated trees of the DMRS
-estimator and of the QR unit reached their registers up to 110 ps after the
-free trees. After the tree the mean arrival of every ``clk`` leaf is measured
-on the placement estimate, and a leaf more than 40 ps
-(``CLOCK_BALANCE_PS``) before the latest leaf gets ``BUFx8`` delay buffers
-ahead of its registers until it is within 20 ps of the latest. The count comes
-from the measured delay of a buffer on legal places, in up to three rounds. An
-SRAM buffer is then fed from beside the last delay buffer of its leaf. On
-run 13's placement this took the estimated register skew from 107 to 55 ps and
-the worst clock-pin slew at SS from 155 to 78 ps, with 957 delay buffers.
-
-The ``aclk`` tree has 240 sinks and reaches them about 425 ps before the
-``clk`` tree reaches the core registers. Buffers are added at the ``aclk``
-port until the mean insertion delays of the two clocks agree within 15 ps, so
-that the paths between the clocks see no skew between the trees. The count is
-found from the measured delay of a buffer in the chain.
+The ``aclk`` tree has 240 sinks by the bus interface and reaches them well
+before the ``clk`` tree reaches the core registers. Buffers are added at the
+``aclk`` port until the mean insertion delays of the two clocks agree within
+15 ps, so that the paths between the clocks see no skew between the trees.
+The count is found from the measured delay of a buffer in the chain.
 
 Scan chains
 -----------
@@ -107,12 +142,21 @@ Timing repair
 -------------
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so the port
-budgets count from the mean clock arrival of the built tree. Setup is repaired
+budgets count from the mean clock arrival of the built tree. Slew and
+capacitance are repaired with a margin of 20% against their limits, so that
+no net reaches the router near the 320 ps slew limit. Setup is then repaired
 at the slow corner with a margin of 10 ps, and hold at both corners with a
 margin of 15 ps. The scan enable is released from its case analysis for the
 hold repair, so that the shift paths get their hold buffers too. The same
 repair runs again on the parasitics of global routing, inside an incremental
 global route.
+
+After each repair only the new and resized cells are legalised, with every
+other cell locked in place. In run 14 the legalisation after the repair at
+global routing moved every cell near a new buffer, 7,067 um in all, and the
+estimated setup slack fell by 140 ps. With the cells locked it moved new cells
+by 485 um in all (at most 17.1 um), and the estimated setup slack went from
+10.1 to 9.5 ps (run 16).
 
 Routing
 -------

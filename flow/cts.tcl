@@ -27,44 +27,179 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# a buffer of the clock tree between a net and the loads given
+proc clock_buffer {master name net loads x y} {
+    global block
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# clock trunk
+# the clk port drives a root buffer beside its pin, and a spine of buffers
+# runs east from it at the core's mid-height, or just south of the memory
+# bank where the macros stand. The spine feeds one tap for the free registers
+# of each zone and one feed for each group of clock gates. The builder grows a
+# tree below each tap and each gate, and the branches are balanced against
+# each other at the spine afterwards.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# a point for a buffer, moved south of a macro that covers it, or north of it
+# where the macro stands on the core's south edge
+proc free_point {x y} {
+    global core dbu macro_boxes
+    set margin [expr {2 * $dbu}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+            if {$y0 - $margin - [$core yMin] > 2 * $margin} {
+                set y [expr {$y0 - $margin}]
+            } else {
+                set y [expr {$y1 + $margin}]
+            }
+        }
+    }
+    return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set clock_port [[$block findBTerm clk] getNet]
+set clock_sinks [lmap iterm [$clock_port getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $clock_sinks {
+    $iterm disconnect
+}
+
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set spine [clock_buffer $::env(CLOCK_ROOT_BUFFER) clock_root $clock_port {} [expr {[$core xMin] + $dbu}] $pin_y]
+set spine_nets [dict create [$spine getName] [list [$core xMin] $pin_y]]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set pitch [expr {$::env(CLOCK_SPINE_PITCH) * $dbu}]
+set index 0
+for {set x [expr {[$core xMin] + $pitch}]} {$x < [$core xMax] - $pitch / 2} {set x [expr {$x + $pitch}]} {
+    lassign [free_point $x $middle] spine_x spine_y
+    set spine [clock_buffer $::env(CLOCK_SPINE_BUFFER) clock_spine$index $spine {} $spine_x $spine_y]
+    dict set spine_nets [$spine getName] [list $spine_x $spine_y]
+    incr index
+}
+puts "clock spine: [dict size $spine_nets] nets, $index buffers"
+
+# the spine net whose driver is nearest to a point
+proc spine_net {x y} {
+    global block spine_nets
+    set best ""
+    set best_distance inf
+    dict for {name point} $spine_nets {
+        lassign $point spine_x spine_y
+        set distance [expr {abs($spine_x - $x) + abs($spine_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [$block findNet $name]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# taps: the free registers of each zone
+set gates {}
+set registers {}
+foreach iterm $clock_sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } elseif {![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+    }
+}
+# the interface and the memory bank form the first zone
+lassign $::env(REGION_SHARES) interface_share bank_share qr_share
+set bounds [list [expr {$interface_share + $bank_share}] [expr {$interface_share + $bank_share + $qr_share}]]
+set zone_sinks [dict create]
+foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set share [expr {100.0 * ($x - [$core xMin]) / ([$core xMax] - [$core xMin])}]
+    set zone [expr {$share < [lindex $bounds 0] ? 0 : ($share < [lindex $bounds 1] ? 1 : 2)}]
+    dict lappend zone_sinks $zone $iterm
+}
+set tree_nets {}
+dict for {zone sinks} $zone_sinks {
+    lassign [free_point {*}[centre $sinks]] x y
+    set net [clock_buffer $::env(CLOCK_TAP_BUFFER) clock_tap$zone [spine_net $x $y] $sinks $x $y]
+    lappend tree_nets $net
+    puts "clock tap $zone: [llength $sinks] registers at [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+}
+
+# feeds: each clock gate moves to the centre of its registers, and gates
+# within CLOCK_FEED_RADIUS of each other share a feed buffer
+set feeds {}
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [free_point {*}[centre $loads]] x y
+    $gate setLocation $x $y
+    lappend tree_nets $gated
+    set found 0
+    for {set group 0} {$group < [llength $feeds]} {incr group} {
+        lassign [lindex $feeds $group] group_x group_y members
+        if {abs($group_x - $x) + abs($group_y - $y) <= $::env(CLOCK_FEED_RADIUS) * $dbu} {
+            lset feeds $group 2 [concat $members $gate]
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        lappend feeds [list $x $y [list $gate]]
+    }
+}
+set index 0
+foreach feed $feeds {
+    lassign $feed x y members
+    set pins [lmap gate $members {$gate findITerm CLK}]
+    lassign [free_point {*}[centre $pins]] x y
+    clock_buffer $::env(CLOCK_FEED_BUFFER) clock_feed$index [spine_net $x $y] $pins $x $y
+    incr index
+}
+puts "clock gates: [llength $gates] on $index feeds"
+
 # clock trees
-# clk and aclk enter on the west edge and get separate trees. The builder's
-# H-tree cuts the 4:1 core along its long axis first, so the clk trunk runs
-# east-west through the middle of the core and its branches stay short.
+# clk below its taps and gates, and aclk from its port
+lappend tree_nets [[$block findBTerm aclk] getNet]
+# the builder splits the list at spaces itself, so names are not quoted
 clock_tree_synthesis \
+    -clk_nets [join [lmap net $tree_nets {$net getName}]] \
     -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -buf_list $::env(CLOCK_BUFFERS) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
-    -balance_levels \
     -apply_ndr none
 write_checkpoint cts_tree
-
-# the leaf nets of a clock net's tree, each with its driver
-proc leaf_nets {net} {
-    set leaves {}
-    set below 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-            # the builder's dummy loads have no output net
-            set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-            if {[$output getNet] eq "NULL"} {
-                continue
-            }
-            lappend leaves {*}[leaf_nets [$output getNet]]
-            set below 1
-        }
-    }
-    if {!$below} {
-        lappend leaves $net
-    }
-    return $leaves
-}
 
 proc driver_location {net} {
     foreach iterm [$net getITerms] {
@@ -89,35 +224,22 @@ proc driver_inst {net} {
     return ""
 }
 
-# a buffer of the clock tree between a net and the loads given
-proc clock_buffer {master name net loads x y} {
-    global block
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
 # each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf of its clock net's tree, so that it is clocked
-# with that leaf's registers. On the leaf itself its 25 fF pin and the wire to
-# it slowed the leaf's edges to over 150 ps after routing.
+# that feeds the nearest clk leaf, so that it is clocked with that leaf's
+# registers. On the leaf itself its 25 fF pin and the wire to it slowed the
+# leaf's edges to over 150 ps after routing.
+set clock_leaf_nets [dict create]
+foreach iterm $registers {
+    set net [$iterm getNet]
+    dict set clock_leaf_nets [$net getName] $net
+}
 set index 0
 set sram_leaves {}
 foreach {inst net} $sram_clocks {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set best $net
     set best_distance inf
-    foreach leaf [leaf_nets $net] {
+    foreach leaf [dict values $clock_leaf_nets] {
         lassign [driver_location $leaf] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
@@ -201,6 +323,109 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# branch balancing
+# each tap and each clock gate carries a tree of its own, and the branches
+# nearer the root and those with shallower trees reach their registers early.
+# Delay buffers ahead of the early taps and gates bring the latest leaf of
+# each branch within CLOCK_BRANCH_BALANCE_PS of the latest of all, before
+# single leaves are balanced below.
+proc input_pin {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}
+}
+
+proc branch_of {net} {
+    global branches_by_net
+    set name [$net getName]
+    if {[dict exists $branches_by_net $name]} {
+        return [dict get $branches_by_net $name]
+    }
+    set branch ""
+    set driver [driver_inst $net]
+    if {$driver ne "" && ([regexp {^clock_tap[0-9]+$} [$driver getName]] || [string match ICG* [[$driver getMaster] getName]])} {
+        set branch $driver
+    } elseif {$driver ne "" && [is_buffer $driver]} {
+        set branch [branch_of [[input_pin $driver] getNet]]
+    }
+    dict set branches_by_net $name $branch
+    return $branch
+}
+
+# the latest leaf mean below each branch, since the builder's trees spread
+# their leaves over up to 60 ps and the latest leaves set the target below
+proc branch_arrivals {} {
+    global branches_by_net
+    set branches_by_net [dict create]
+    set leaves [dict create]
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        dict lappend leaves [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+    }
+    set latest [dict create]
+    dict for {name values} $leaves {
+        set branch [branch_of [[ord::get_db_block] findNet $name]]
+        if {$branch eq ""} {
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set key [$branch getName]
+        if {![dict exists $latest $key] || $mean > [dict get $latest $key]} {
+            dict set latest $key $mean
+        }
+    }
+    return $latest
+}
+
+# the target stays that of the built tree, so that a branch that overshoots
+# by part of a buffer does not move it
+set means [branch_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "branches: %d, latest leaves %.1f to %.1f ps" [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $target]
+set step 25.0
+set delayed 0
+for {set round 0} {$round < 3} {incr round} {
+    set moved [dict create]
+    set added_now 0
+    dict for {name mean} $means {
+        # rounded down, since a chain cannot be shortened later
+        set count [expr {int(($target - $mean) / $step)}]
+        if {$target - $mean <= $::env(CLOCK_BRANCH_BALANCE_PS) || $count < 1} {
+            continue
+        }
+        set branch [$block findInst $name]
+        set pin [input_pin $branch]
+        lassign [$branch getLocation] x y
+        set net [$pin getNet]
+        for {set index 0} {$index < $count} {incr index} {
+            set net [clock_buffer $::env(CLOCK_DELAY_BUFFER) clock_delay$delayed $net [list $pin] $x $y]
+            incr delayed
+        }
+        dict set moved $name $mean
+        incr added_now $count
+    }
+    if {![dict size $moved]} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set now [branch_arrivals]
+    set gained 0.0
+    dict for {name mean} $moved {
+        set gained [expr {$gained + [dict get $now $name] - $mean}]
+    }
+    set step [expr {max(5.0, $gained / $added_now)}]
+    set means $now
+    puts [format "branch round %d: %d branches delayed by %d buffers, %.1f ps a buffer, latest leaves %.1f to %.1f ps" \
+        $round [dict size $moved] $added_now $step [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+}
+dict for {name mean} $means {
+    puts [format "branch %-24s latest leaf %6.1f ps" $name $mean]
+}
+puts "branch delay buffers: $delayed"
+
 # leaf balancing
 # the builder balances each gated net on its own, so the gated subtrees of
 # the front end and the QR unit reached their registers up to 110 ps apart.
@@ -258,7 +483,7 @@ proc latest_leaf {means} {
     return $latest
 }
 
-# the latest leaf of the built tree sets the target for every round
+# the latest leaf after branch balancing sets the target for every round
 estimate_parasitics -placement
 set means [clock_leaves]
 lassign [latest_leaf $means] latest_net latest
@@ -266,7 +491,6 @@ puts [format "clk leaves: %d, mean arrivals %.1f to %.1f ps, latest on %s" [dict
     [tcl::mathfunc::min {*}[dict values $means]] $latest [$latest_net getName]]
 set floor [expr {$latest - $::env(CLOCK_BALANCE_PS)}]
 set target [expr {$latest - $::env(CLOCK_BALANCE_PS) / 2.0}]
-set delayed 0
 set step 25.0
 for {set round 0} {$round < 3} {incr round} {
     set moved [dict create]
@@ -405,12 +629,13 @@ global_connect
 read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1
-repair_design
+set tree_cells [cell_snapshot]
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_PS) / 1.0}] -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) / 1.0}] -verbose
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+legalise_changed $tree_cells
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -52,9 +52,11 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double([$block getDbUnitsPerMicron])}]
 set row_height [expr {[$site getHeight] / double([$block getDbUnitsPerMicron])}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(UTILISATION) / 100.0)}]
-set height [expr {max($::env(CORE_HEIGHT_MIN), sqrt($core_area / $::env(ASPECT)))}]
-set rows [expr {int(ceil($height / $row_height))}]
+
+# the outline was fixed at RTL freeze from the synthesized area at the
+# starting utilisation, and never grows
+lassign $::env(CORE_SIZE) core_width core_height
+set rows [expr {int(round($core_height / $row_height))}]
 set margin $::env(CORE_MARGIN)
 
 # macro pins sit on M4 tracks only where the macro's origin is a multiple of
@@ -80,9 +82,10 @@ while {1} {
     incr rows
 }
 set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $height / $site_width))}]
+set sites [expr {int(round($core_width / $site_width))}]
 set width [expr {$sites * $site_width}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows)" $cell_area $macro_area $width $height $rows]
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), utilisation %.1f%%" $cell_area $macro_area \
+    $width $height $rows [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] edit.tcl]
 
 read_kit_corners
 read_db $build/cts.odb
@@ -19,14 +20,22 @@ report_tns -digits 1
 
 # repair on the routed estimate
 # the tree and the global routes lengthen the placed paths, so setup and hold
-# are repaired once more before the wires are drawn
+# are repaired once more before the wires are drawn. Slew and capacitance keep
+# a margin, so that the router inherits no net near the limits.
+set before [cell_snapshot]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+puts "after the repair, before legalisation:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# legalisation moves only new and resized cells. In run 14 it moved every
+# cell near a new buffer, 7,067 um in all, and lost 140 ps.
+legalise_changed $before
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
 global_connect

@@ -23,14 +23,40 @@ foreach module [tee -q -s result.string select -list-mod *] {
     }
 }
 
-synth -top $top -flatten -run :fine
-synth -top $top -flatten -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+yosys proc -norom
+flatten
+opt_expr -keepdc
+opt_clean
+wreduce -keepdc
+opt_clean
+
+# every RTL register stays a flop of its own, so that the RTL check can pair
+# them one to one. synth would merge registers of equal input, drop those that
+# never leave their reset value, recode the state machines and fold address
+# registers into ROMs, so its passes are run here with the flops kept, with
+# -keepdc, and without fsm, ROMs or memory_dff.
+setattr -set keep 1 {t:$*dff*}
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory_collect
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
 opt_clean -purge
 
 # register names survive into the netlist for equivalence
 splitnets
 yosys rename -wire {t:$_*DFF*}
-opt -purge
+opt_clean -purge
 
 # no adder map, since the kit's full-adder cells give slow carry chains
 set dont_use {}

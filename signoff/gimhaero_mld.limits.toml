@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 98000
+cells = 82000
 
 [limits]
 ir_drop_pct = 3
@@ -68,6 +68,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_element_cycles"
 max = 183
+
+[[goal]]
+figure = "die_area_um2"
+max = 44233
 
 [[timing.port]]
 name = "*"
