@@ -6,8 +6,9 @@ and who were given only the requirements and the plan. Each worked concrete
 cases through it and reported only faults that a failing case shows. The plan
 was corrected for every finding. A second review of the plan against the
 requirements found six more cases, listed in the second table. The runs named
-below are those of the top-level testbench (:doc:`verification`) and of the
-sign-off configuration.
+below are those of the top-level testbench (:doc:`verification`), of the
+sign-off configuration and of the project's own gate-level and layout checks.
+Numbered runs are those of the project's run table.
 
 First review
 ------------
@@ -60,8 +61,12 @@ First review
        the reset edge and keep random valid flags.
      - serious
      - Every clock gate enable is ORed with its domain's reset.
-     - Gate-level simulation from random states (sign-off ``gatesim``) and the
-       four-state reset simulation. Neither has run yet.
+     - Sign-off ``gatesim`` (every bench run on the synthesized and the final
+       netlist, from three random starts and from all ones) passed in runs 14
+       and 15, and in run 12 once the bench judged the ports from cycle 6.
+       The four-state reset simulation (``make reset-x``) passed on the final
+       netlist in run 12 and on the final and synthesized netlists in runs 14
+       and 15.
    * - 6
      - ``rst_n`` pulses at RE 1,000 of a slot, and every later slot is
        misaligned until the FFT is reset.
@@ -92,8 +97,10 @@ First review
      - minor
      - Chains 0 to 14 hold the core domain, balanced within 10%. Chain 15
        holds the bus domain alone.
-     - Scan shift simulation and the floorplan and scan check, once the
-       chains are stitched
+     - Floorplan and scan check, passed in runs 12, 14 and 15 (in run 15
+       core chains of 710 or 711 flip-flops and chain 15 of 240). Scan shift
+       simulation (``make scan-shift``), passed in runs 14 and 15 with no
+       wrong or unknown bit in 16 chains.
    * - 10
      - A noiseless slot or a noise override of 0 divides by zero.
      - minor
@@ -105,7 +112,8 @@ First review
      - minor
      - The core is at least 94 um high, and both R queues stand in one column
        with their pins facing east.
-     - Floorplan run and the floorplan and scan check in CI
+     - Floorplan run and the floorplan and scan check in CI. The core of
+       runs 11 to 15 is 104.76 um high.
 
 Second review
 -------------
@@ -148,7 +156,8 @@ the model and the RTL.
      - Both edges of each reset are synchronised before they reach logic or
        handshakes. The core sees the bus reset through a timed synchronous
        path. A minimum reset pulse of three cycles is specified.
-     - Bench run ``test=resets``, and the sign-off crossings check
+     - Bench run ``test=resets``, and the sign-off ``crossings`` check,
+       which passed in runs 12, 14 and 15
    * - 4
      - ``rst_n`` low and ``aresetn`` high. A start written now is accepted
        and lost, and software waits for an interrupt that never comes.
@@ -163,8 +172,11 @@ the model and the RTL.
      - serious
      - Paths between the two clocks carry 20 ps more uncertainty for setup and
        hold. The top must keep the two ports within 20 ps.
-     - Sign-off timing in both modes. The integration constraint is in
-       :doc:`integration`.
+     - Sign-off timing in both modes at SS, TT and FF, run in runs 12, 14
+       and 15. The ``slack`` check is still open. In run 15 setup misses by
+       60.7 ps at SS and hold by 13.0 ps at SS and 8.9 ps at FF, and no
+       failing path runs between ``clk`` and ``aclk``. The integration
+       constraint is in :doc:`integration`.
    * - 6
      - ``elem_first`` arrives before software writes the start. The late start
        then takes the next slot's ``elem_first`` with the wrong slot number.

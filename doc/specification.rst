@@ -80,6 +80,25 @@ cycles per element, so every case has margin.
 The QR unit is time-shared over both column orders to keep its area small, so
 64-QAM runs at 11.3 M elements/s whatever the lane count.
 
+Size
+----
+
+The block is built with four lanes and is planned at 82,000 standard cells
+after synthesis, macros aside. The first estimate was about 49,000 cells, of
+which about 22,000 were in the lanes. It was corrected once the block had
+been synthesized at four lanes, where the lane zone alone takes about 45,000
+cells and each lane adds 6,000 to 10,000. The frozen RTL synthesized to
+82,274 cells, 46,645 of them in the lane zone. Synthesis now keeps every RTL
+register as a flip-flop of its own (implementation chapter, section
+Synthesis), which gives 84,861 cells.
+
+Three lanes would give 76,969 cells but cannot keep up with the FFT. With DMRS
+in symbols 3 and 10 and REs spread evenly at the carrier's rate, data symbols
+4 to 9 of a slot are not all detected before symbol 3 of the next slot needs
+their channel bank. ``elem_ready`` is then held low for 1.53 symbols in every
+slot after the first. With four lanes it is never held low in this case
+(front end chapter, section Longest elem_ready stall).
+
 Slot configuration
 ------------------
 

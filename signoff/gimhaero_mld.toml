@@ -64,6 +64,8 @@ reason = "scan chains are stitched after placement; scan_out is tied low and sca
 # budgets the locked limits leave open: the reset inputs and scan ports in the
 # functional mode (half a cycle of their own clock, as the SDC writes them),
 # and every port in the shift mode at 100 MHz
+# the locked "*" entry matches these ports first but sets only their driver
+# and load, so the delays are bound by the entries below
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
