@@ -1,7 +1,7 @@
 include flow/settings.mk
 include flow/stages.mk
 
-.PHONY: synth floorplan pdn place clone cts route eco final gds handoff signoff own-checks congestion cell-table check-floorplan early ci-flow test-flow-checks bench check-bench unit-tests test check-layout layout-demos scan-shift reset-x gate-demos
+.PHONY: synth floorplan pdn place clone cts route eco final gds handoff signoff own-checks congestion cell-table check-floorplan early ci-flow test-flow-checks bench check-bench unit-tests test check-layout top-check layout-demos scan-shift reset-x gate-demos
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -14,6 +14,15 @@ route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 handoff: $(BUILD)/views/$(TOP).gds
+
+# the views used as the modem top would use them (flow/top_check.tcl), one
+# corner a session. Both corners run, and the target fails if either failed.
+top-check: handoff $(BUILD)/top_check/block_slow.csv $(BUILD)/top_check/block_fast.csv
+	status=0; \
+	for corner in slow fast; do \
+		TOP_CHECK_CORNER=$$corner $(VIEW_OPENROAD) -log $(BUILD)/top_check_$$corner.log flow/top_check.tcl || status=1; \
+	done; \
+	exit $$status
 
 # the whole sign-off: the layout to GDS with its views, the sign-off command in
 # both modes at both corners, and the project's own checks. Every part runs,

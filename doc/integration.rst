@@ -1,79 +1,373 @@
-Integration notes
-=================
+Integration
+===========
 
-Gimhaero-MLD is delivered as a hardened flat block for the modem top, one
-instance per sidelink component carrier. This chapter lists what the top must
-provide and what it receives.
+Gimhaero-MLD is delivered as a hardened flat block of 413.694 x 106.92 um
+for the modem top, one instance for each sidelink component carrier. This
+chapter gives what the top must provide and what it receives. Every figure is
+from the routed layout of run 15, and the run record of the hand-off views
+shows how each was obtained. Figures that rest on the SRAMs' typical timing
+view, derated by 10% each way at both corners, or on their power figure of
+3 mW are marked as estimates.
 
 Clocks
 ------
 
-``clk`` must be 1.0625 GHz or slower. ``aclk`` must be ``clk`` divided by two
-at the top, with its rising edges on every other rising edge of ``clk``. The
-block times every path between the two clocks as a single-cycle path of
-``clk``, so the two clocks must never be asynchronous.
+``clk`` runs at 1.0625 GHz (941.176 ps) or slower. ``aclk`` is ``clk`` divided
+by two at the top, so each rising edge of ``aclk`` coincides with every other
+rising edge of ``clk``. The block times every path between the two clocks as
+a single-cycle path of ``clk``, so the clocks must never be asynchronous.
 
-The two clock ports are reached through separate branches of the top's tree.
-The block's constraints allow 20 ps between the arrivals of ``clk`` and
-``aclk`` at its ports, added to the setup and hold uncertainty of every path
-between the two clocks. The top must hold the difference of the two port
-arrivals within 20 ps at every corner. Neither level's timing sees a larger
-offset, because these paths lie inside the block.
+The two clock ports are reached through separate branches of the top's tree,
+and their edges must arrive at the ports at most 20 ps apart at every corner.
+The block's trees start at their own ports and cannot see that offset, so the
+paths between the two clocks are timed with 20 ps more uncertainty than the
+paths within one clock: 48 ps for setup and 28 ps for hold, against 28 ps and
+8 ps.
+
+The block's constraints drive every input, the clock ports included, with a
+``BUFx2_ASAP7_75t_R``. The ``clk`` pin loads its driver with 42.8 fF at SS
+(43.7 fF at FF), most of it the wire to the two roots of its tree, so the drive
+moves the ``clk`` tree by 118.6 ps at SS. The ``aclk`` pin takes 0.75 fF.
+The insertion delays below are the mean arrivals at the registers of each
+tree, with the constraints' drive and from an ideal edge at the port.
+
+.. list-table:: Mean register arrival in ps (run 15)
+   :header-rows: 1
+
+   * - clock
+     - drive at the port
+     - SS
+     - FF
+   * - ``clk``
+     - ``BUFx2_ASAP7_75t_R``
+     - 562.5
+     - 328.9
+   * - ``aclk``
+     - ``BUFx2_ASAP7_75t_R``
+     - 580.8
+     - 337.9
+   * - ``clk``
+     - ideal edge
+     - 443.9
+     - 292.1
+   * - ``aclk``
+     - ideal edge
+     - 575.1
+     - 335.2
+
+The paths between the two clocks are closed for the constraints' drive only.
+With an ideal edge at both ports, the ``clk`` registers are clocked 131 ps
+before the ``aclk`` registers at SS instead of 18 ps, and the hold slack from
+``clk`` to ``aclk`` falls from +58.8 ps to -47.9 ps at SS and from +15.2 ps to
+-14.4 ps at FF. The top must therefore drive each clock port with a
+``BUFx2_ASAP7_75t_R`` beside the pin, as the constraints assume, or time the
+crossings again flat with its own drive.
+
+.. list-table:: Worst register paths between the clocks in ps (run 15)
+   :header-rows: 1
+
+   * - paths
+     - drive at the ports
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``clk`` to ``aclk``
+     - ``BUFx2_ASAP7_75t_R``
+     - +151.7
+     - +58.8
+     - +483.5
+     - +15.2
+   * - ``aclk`` to ``clk``
+     - ``BUFx2_ASAP7_75t_R``
+     - +107.1
+     - +55.7
+     - +451.4
+     - +14.2
+   * - ``clk`` to ``aclk``
+     - ideal edge
+     - +267.4
+     - -47.9
+     - +512.1
+     - -14.4
+   * - ``aclk`` to ``clk``
+     - ideal edge
+     - +7.0
+     - +171.4
+     - +427.1
+     - +42.8
 
 Resets
 ------
 
-``rst_n`` and ``aresetn`` are active low. Each is synchronised on both edges
-in its own clock, so it may be driven from any source, and it must stay low
-for at least three cycles of its own clock. A reset of one domain alone is
-described in :doc:`interface`. The block's ports complete no transfer while
-the logic behind them is in reset.
+``rst_n`` (``clk``) and ``aresetn`` (``aclk``) are active low. Each is passed
+through two flip-flops of its own clock, so it may come from any source, and
+it is both asserted and released on that clock. A pulse must last at least
+three cycles of its own clock, and both resets must be applied after
+power-up. A reset of one domain alone is described in :doc:`interface`
+(sections Core reset alone and Bus reset alone). No port completes a transfer
+while the logic behind it is in reset.
 
-Ports and budgets
------------------
+The ports are judged from cycle 6, the first cycle in which both domains have
+been reset after power-up (:doc:`verification`). Before it, the output buffer
+and the bus interface may still show a valid entry.
 
-.. list-table::
+Ports
+-----
+
+Every input is taken into a register or a short path to one, and every output
+comes from a register. The budgets are external delays, minimum 0 ps, counted
+from the mean clock arrival at the block's registers, so the top's tree must
+clock its own registers together with the block's (table above). Each budget
+applies to both directions of a handshake. The budgets assume a
+``BUFx2_ASAP7_75t_R`` on every input and 4 fF on every output.
+
+.. list-table:: Ports by edge and their budgets
+   :header-rows: 1
+
+   * - edge and layer
+     - ports
+     - clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - west, M4 (144 pins)
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 470.6
+     - 5000
+   * -
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``aclk``
+     - 941.2
+     - 5000
+   * -
+     - ``s_axi_*`` write channels, read channels, ``irq``
+     - ``aclk``
+     - 750
+     - 750
+   * -
+     - ``rst_n``
+     - ``clk``
+     - 470.6
+     - 5000
+   * -
+     - ``aresetn``
+     - ``aclk``
+     - 941.2
+     - 5000
+   * -
+     - ``clk``, ``aclk``
+     - clocks
+     -
+     -
+   * -
+     - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+   * - south, M5 (67 pins)
+     - ``elem_data``, ``elem_valid``, ``elem_first``, ``elem_ready``
+     - ``clk``
+     - 425
+     - 425
+   * - north, M5 (99 pins)
+     - ``llr_data``, ``llr_valid``, ``llr_last``, ``llr_ready``
+     - ``clk``
+     - 470
+     - 470
+
+The west edge holds, from south to north, ``scan_in``, the AXI write
+channels, ``rst_n``, ``clk``, ``aclk``, ``aresetn``, the AXI read channels,
+``irq``, ``scan_en`` and ``scan_out``, each bus in bit order. The element pins
+lie under the memory bank and the LLR pins over the middle half of the lane
+zone (:doc:`floorplan`). Address bits 1:0 of both AXI address channels are
+unread, and bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is constant, so these
+pins are not timed.
+
+The block's own port slack at the worst port of each interface, with the
+SPEF and one corner a session, is given below with the slack that the top
+reads from the Liberty views for the same budgets, its registers clocked at
+the block's mean register arrival. At SS the views read the inputs 76 to
+104 ps better for setup and every port 27 to 208 ps better for hold, mainly
+because the block counts each budget from the derated arrival of the
+register nearest the mean rather than from the mean itself. The block's
+figures are the ones to meet.
+
+.. list-table:: Worst port slack in ps, setup / hold (run 15)
    :header-rows: 1
 
    * - interface
-     - edge
-     - external delay, both directions
-     - clock
-   * - ``elem_*`` (FFT)
-     - south
-     - 425 ps
-     - ``clk``
-   * - ``llr_*`` (LDPC decoder)
-     - north
-     - 470 ps
-     - ``clk``
-   * - ``s_axi_*``, ``irq``
-     - west
-     - 750 ps
-     - ``aclk``
-   * - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_*``
-     - west
-     - see :doc:`constraints`
-     -
-
-The delays count from the mean clock arrival at the block's registers. Every
-input is taken into a register or a short path to one, and every output comes
-from a register.
+     - block SS
+     - views SS
+     - block FF
+     - views FF
+   * - element inputs
+     - 36.9 / 59.7
+     - 133.1 / 126.2
+     - 221.4 / 23.4
+     - 277.3 / 57.0
+   * - ``elem_ready``
+     - 171.0 / 257.2
+     - 160.0 / 315.4
+     - 330.8 / 117.5
+     - 320.4 / 158.2
+   * - ``llr_ready``
+     - 8.0 / 50.7
+     - 103.9 / 117.3
+     - 158.7 / 36.1
+     - 215.1 / 68.6
+   * - LLR outputs
+     - 154.3 / 80.4
+     - 142.7 / 110.3
+     - 301.5 / 23.4
+     - 290.7 / 44.1
+   * - register inputs
+     - 499.2 / 51.6
+     - 591.1 / 121.1
+     - 787.2 / 12.6
+     - 838.0 / 51.7
+   * - register outputs and ``irq``
+     - 751.2 / 99.8
+     - 753.6 / 127.2
+     - 933.5 / 48.7
+     - 934.4 / 62.4
 
 Power
 -----
 
-The block's supply pins are on M9. Signals use M7 and below. Each SRAM is
-taken as 3 mW for the power grid and the IR drop figure. The static IR drop
-limit of 3% per rail is the block's own share, and the top must budget its own
-drop on top of it.
+The supply pins are the M9 straps of ``VDD`` and ``VSS`` (1.6 um wide,
+21.6 um pitch), and signals use M7 and below. The IR drop analysis feeds each
+rail at points on every second of its M9 straps in two rows, as from a bump
+array of about 50 um pitch, with the two rails one strap apart.
+
+.. list-table:: Feed points of the IR drop analysis (um)
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+   * - ``VDD`` (20 points)
+     - 12.28 + 43.2 k, k = 0 to 9
+     - 26.50 and 79.40
+   * - ``VSS`` (18 points)
+     - 30.68 + 43.2 k, k = 0 to 8
+     - 26.50 and 79.40
+
+.. list-table:: Static drop from the feed points at TT (run 15, estimates)
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - at
+     - left of the 3% for the top
+   * - ``VDD``
+     - 2.89% (20.2 mV)
+     - ``clock_delay226`` (153.25, 58.59)
+     - 0.11% (0.8 mV)
+   * - ``VSS``
+     - 2.40% (16.8 mV)
+     - ``clock_delay358`` (53.89, 58.32)
+     - 0.60% (4.2 mV)
+
+The drop of the top's grid and bumps up to the feed points is not included.
+Sign-off gives the block 81.0 mW at TT on the bench's sustained workload (run
+``test=workload``). Of this, 33.1 mW is the standard cells and 47.9 mW the
+eight SRAMs, which are counted twice: 23.9 mW from the platform's fakeram
+Liberty at the bench's activity and 24.0 mW from the 3 mW each of the sign-off
+configuration. With each SRAM counted once at 3 mW, the block takes about 57
+mW. The drop analysis feeds each SRAM with the same 6.0 mW, so the drops above
+are on the safe side. The SRAMs have no power view of their own, so the power
+and both drops are estimates. The activity comes from a simulation without
+cell delays and leaves out glitches.
+
+Scan
+----
+
+The block has 16 scan chains, shifted at 100 MHz with both clocks in phase
+(``shift`` mode, 10 ns). ``SDFHx1`` has only ``QN``, so every link of a chain
+inverts.
+
+.. list-table:: Scan chains (run 15)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - registers
+   * - 0 to 14
+     - ``clk``
+     - 710 or 711
+     - the core, in 15 horizontal bands
+   * - 15
+     - ``aclk``
+     - 240
+     - the bus interface
+
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate. Each mode holds it by case analysis (0 in ``func``, 1 in ``shift``), so
+no transition of ``scan_en`` is timed, and the top must change it only while
+both clocks are stopped. Its pin takes 3.7 fF at SS.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the routed GDS, the LEF abstract, Liberty views for the
-slow and fast corners (each written in a session with that corner alone), the
-netlist, SPEF and the block's SDC. The lane pipeline's slack by stage and the
-clone record come with them. Until the layout is routed these views do not
-exist, and the top can only be planned with the outline and pin sides in
-:doc:`floorplan`.
+``make handoff`` writes the views from the final database into
+``build/flow/views``, and ``make top-check`` reads them as the top would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``gimhaero_mld.gds``
+     - routed and filled layout, in which the eight SRAM cells are empty, because the platform's fakeram has no layout
+   * - ``gimhaero_mld.lef``
+     - abstract: every signal pin on its edge and layer, supply pins on M9, and obstructions on M1 to M9 from the west edge to the east end of the core (412.614 um)
+   * - ``gimhaero_mld.v``
+     - netlist without fill and tap cells
+   * - ``gimhaero_mld.spef``
+     - parasitics of the final stage, for SS and FF alike, because the platform's extraction rules hold a single process corner
+   * - ``gimhaero_mld_func.sdc``, ``gimhaero_mld_shift.sdc``
+     - the block's constraints of each mode, written with the routed trees and the SPEF, the budgets referred to the register nearest the mean arrival
+   * - ``gimhaero_mld_slow.lib``, ``gimhaero_mld_fast.lib``
+     - timing models in ``func`` at SS and FF, each written in a session of its own from the constraints without their driving cells
+   * - ``gimhaero_mld_slow.lane_slack.csv``, ``gimhaero_mld_fast.lane_slack.csv``
+     - worst setup and hold slack of each lane stage and its number of endpoints
+   * - ``gimhaero_mld.clones.csv``
+     - every operand register with its loads before cloning, its copies and the loads of each driver after cloning and in the final database
+   * - ``gimhaero_mld_slow.arrivals.csv``, ``gimhaero_mld_fast.arrivals.csv``
+     - mean register arrival of each clock and the worst paths between the clocks, with an ideal edge and with the constraints' drive at the clock ports
+
+The Liberty models take the clock tree as a path from the clock pin, with a
+minimum and maximum of 380.6 and 496.0 ps for ``clk`` at SS (250.4 and
+325.5 ps at FF), from an ideal edge. With ideal clocks OpenSTA takes these
+paths off the model's arcs. Setup and hold constraints are scalars taken at
+an ideal input edge.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - source (run 15)
+   * - insertion delays, crossing slack
+     - ``make handoff`` (``flow/views.tcl``), with the SPEF, one corner a session
+   * - the block's port slack
+     - ``make top-check`` (``scripts/port_timing.tcl``), with the SPEF, one corner a session
+   * - the views' port slack, pins and obstructions of the LEF
+     - ``make top-check`` (``flow/top_check.tcl``)
+   * - lane slack by stage, clone record
+     - ``make handoff`` (``scripts/lane_slack.tcl``, ``scripts/clone_record.py``)
+   * - IR drop, power
+     - sign-off, ``ir`` and ``power`` checks
+   * - scan chain lengths
+     - the chain trace of ``tests/gate/scan_shift.py`` on the final netlist, without the simulation
+
+No worst path behind a timing figure of this chapter starts or ends at an
+SRAM, so none of them rests on the SRAMs' derated typical view. Not run:
+timing of a top with both netlists and the SPEF (flat), routing of a top with
+the LEF, extraction with separate SS and FF rules, a timing model of
+``shift``, dynamic IR drop, and power at SS and FF. The LEF carries no
+antenna data.

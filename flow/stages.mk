@@ -97,19 +97,38 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }
 
-$(BUILD)/views/$(TOP)_slow.lib: $(BUILD)/final.odb
-	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/views_slow.log flow/views.tcl
+# hand-off views
+# each timing view, each mode's constraints and each corner's lane slack come
+# from an STA session of its own on the final database, on VIEW_THREADS
+# threads, pinned like THREADS.
+VIEWS = $(BUILD)/views
+VIEW_THREADS = 2
+VIEW_OPENROAD = THREADS=$(VIEW_THREADS) openroad -exit -no_init -threads $(VIEW_THREADS)
 
-$(BUILD)/views/$(TOP)_fast.lib: $(BUILD)/final.odb
-	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/views.tcl
+$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib: $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
+	VIEW_CORNER=$* $(VIEW_OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl
 
-# the lane slack table goes with the views; a failure to write it is judged by
-# check-layout, so it does not stop the hand-off here
-$(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib
+$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
+	VIEW_MODE=$* $(VIEW_OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl
+
+$(VIEWS)/$(TOP)_slow.lane_slack.csv $(VIEWS)/$(TOP)_fast.lane_slack.csv: $(VIEWS)/$(TOP)_%.lane_slack.csv: $(BUILD)/final.odb scripts/lane_slack.tcl $(SDC_FILES)
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$* LANE_SLACK_CSV=$@ \
+		$(VIEW_OPENROAD) -log $(BUILD)/lane_slack_$*.log scripts/lane_slack.tcl
+
+$(VIEWS)/$(TOP).clones.csv: $(BUILD)/final.odb $(BUILD)/clones.csv scripts/clone_record.py
+	CHECK_DB=$(BUILD)/final.odb CLONE_RECORD=$(BUILD)/clones.csv CLONE_RECORD_OUT=$@ \
+		openroad -python -exit -no_splash scripts/clone_record.py
+
+# the SPEF is the one extraction of the final stage. The platform's rules hold
+# a single process corner, so the same file serves SS and FF.
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+		$(VIEWS)/$(TOP)_slow.lane_slack.csv $(VIEWS)/$(TOP)_fast.lane_slack.csv $(VIEWS)/$(TOP).clones.csv
+	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/final.spef $(VIEWS)/$(TOP).spef
 	cp $(BUILD)/final.gds $@
-	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
-	cp $(BUILD)/final.spef $(BUILD)/views/$(TOP).spef
-	cp $(BUILD)/final.sdc $(BUILD)/views/$(TOP).sdc
-	cp $(BUILD)/clones.csv $(BUILD)/views/$(TOP).clones.csv
-	-python3 scripts/check_layout.py --db $(BUILD)/final.odb --spef $(BUILD)/final.spef --floorplan $(BUILD)/floorplan.odb \
-		--only lane_slack --table $(BUILD)/views/$(TOP).lane_slack.csv
+
+# the block's own port timing, against which the top check reads the views
+$(BUILD)/top_check/block_slow.csv $(BUILD)/top_check/block_fast.csv: $(BUILD)/top_check/block_%.csv: $(BUILD)/final.odb scripts/port_timing.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$* PORT_TIMING_CSV=$@ \
+		$(VIEW_OPENROAD) -log $(BUILD)/port_timing_$*.log scripts/port_timing.tcl

@@ -4,7 +4,24 @@ if {![file exists $::env(CHECK_DB)]} {
     error "no database $::env(CHECK_DB)"
 }
 
-read_kit
+# one corner a session, SS unless CHECK_CORNER is fast. The SRAMs' typical
+# view serves both.
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+switch $corner {
+    slow { set libs $::env(SLOW_LIBS) }
+    fast { set libs $::env(FAST_LIBS) }
+    default { error "CHECK_CORNER is '$corner', not slow or fast" }
+}
+set corner_name [dict get {slow SS fast FF} $corner]
+suppress_message STA 1212
+suppress_message ORD 2011
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $libs $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
 read_db $::env(CHECK_DB)
 
 # before the clock tree the clocks stay ideal (CHECK_CLOCKS=ideal), after it
@@ -49,9 +66,9 @@ set stages {
 # run ahead of stage 0, and the capture and scaling after stage 9
 set outside {rqueue\.|sequencer\.(credits|fetch_)|llr_unit\.(capture_|scale\.)|ob_}
 
-# worst slack and TNS over the data pins of each stage's registers. A
-# register of the zone in no stage and not outside means the names have
-# changed, and the table would be incomplete.
+# worst setup and hold slack and their TNS over the data pins of each stage's
+# registers. A register of the zone in no stage and not outside means the
+# names have changed, and the table would be incomplete.
 set table [dict create]
 set unknown {}
 foreach pin [all_registers -edge_triggered -data_pins] {
@@ -65,7 +82,7 @@ foreach pin [all_registers -edge_triggered -data_pins] {
     set found 0
     foreach {stage cycle pattern} $stages {
         if {[regexp "^($pattern)" $local]} {
-            dict lappend table $stage [list [get_property $pin slack_max] $name]
+            dict lappend table $stage [list [get_property $pin slack_max] [get_property $pin slack_min] $name $pin]
             set found 1
             break
         }
@@ -78,10 +95,17 @@ if {[llength $unknown]} {
     error "[llength $unknown] lane zone registers are in no stage, such as [lrange $unknown 0 2]"
 }
 
-set rows [list "# written by scripts/lane_slack.tcl from [file tail $::env(CHECK_DB)], SS, $clocks clocks, $parasitics" \
-    "stage,cycle,registers,worst_slack_ps,tns_ps"]
-puts "lane slack by stage at SS ($clocks clocks, $parasitics)"
-puts [format "  %-5s %-5s %9s %12s %12s  %s" stage cycle registers "worst (ps)" "TNS (ps)" "worst endpoint"]
+# the SRAMs have a derated typical view only, so a worst path launched by one
+# is an estimate
+proc sram_start {pin side} {
+    set start [get_property [find_timing_paths -to $pin -path_delay $side] startpoint]
+    expr {![$start is_top_level_port] && [[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]}
+}
+
+set rows [list "# written by scripts/lane_slack.tcl from [file tail $::env(CHECK_DB)], $corner_name, $clocks clocks, $parasitics" \
+    "stage,cycle,endpoints,worst_setup_ps,setup_tns_ps,worst_hold_ps,hold_tns_ps,from_sram"]
+puts "lane slack by stage at $corner_name ($clocks clocks, $parasitics)"
+puts [format "  %-5s %-5s %9s %12s %12s %12s %12s  %s" stage cycle endpoints "setup (ps)" "TNS (ps)" "hold (ps)" "TNS (ps)" "worst setup endpoint"]
 set failed 0
 foreach {stage cycle pattern} $stages {
     if {![dict exists $table $stage]} {
@@ -90,19 +114,26 @@ foreach {stage cycle pattern} $stages {
         continue
     }
     set entries [dict get $table $stage]
-    set unread [lmap entry $entries {expr {abs([lindex $entry 0]) > 1e6 ? [lindex $entry 1] : [continue]}}]
+    set unread [lmap entry $entries {expr {abs([lindex $entry 0]) > 1e6 || abs([lindex $entry 1]) > 1e6 ? [lindex $entry 2] : [continue]}}]
     if {[llength $unread]} {
         puts "FAIL stage $stage: no timed path to [llength $unread] of its registers, such as [lindex $unread 0]"
         set failed 1
         continue
     }
-    lassign [lindex [lsort -real -index 0 $entries] 0] worst endpoint
-    set tns 0.0
+    lassign [lindex [lsort -real -index 0 $entries] 0] setup - endpoint setup_pin
+    lassign [lindex [lsort -real -index 1 $entries] 0] - hold - hold_pin
+    set estimated [lmap {side pin} [list setup $setup_pin hold $hold_pin] {
+        expr {[sram_start $pin [dict get {setup max hold min} $side]] ? $side : [continue]}
+    }]
+    set setup_tns 0.0
+    set hold_tns 0.0
     foreach entry $entries {
-        set tns [expr {$tns + min(0.0, [lindex $entry 0])}]
+        set setup_tns [expr {$setup_tns + min(0.0, [lindex $entry 0])}]
+        set hold_tns [expr {$hold_tns + min(0.0, [lindex $entry 1])}]
     }
-    lappend rows [format "%d,%s,%d,%.1f,%.1f" $stage $cycle [llength $entries] $worst $tns]
-    puts [format "  %-5d %-5s %9d %12.1f %12.1f  %s" $stage $cycle [llength $entries] $worst $tns $endpoint]
+    lappend rows [format "%d,%s,%d,%.1f,%.1f,%.1f,%.1f,%s" $stage $cycle [llength $entries] $setup $setup_tns $hold $hold_tns $estimated]
+    puts [format "  %-5d %-5s %9d %12.1f %12.1f %12.1f %12.1f  %s%s" $stage $cycle [llength $entries] $setup $setup_tns $hold $hold_tns $endpoint \
+        [expr {[llength $estimated] ? " ($estimated from an SRAM)" : ""}]]
 }
 
 # a table with a stage missing is not handed off
