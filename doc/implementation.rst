@@ -170,20 +170,27 @@ run repeats exactly.
 ECO on the routed database
 --------------------------
 
-The last misses are repaired on the routed database. Its wires are extracted
-with the platform's rules and the SPEF is read at both corners. Setup is then
-repaired by sizing and pin swaps alone, because rebuffering needs the global
-routes of a net, which a routed database lacks (``RSZ-0074``). Hold is
-repaired with buffers. Every net on a new, resized or moved cell loses its
-wires, and the incremental global route and the detailed router draw them
-again.
+The last misses are repaired on the routed database, and the finish stage
+reads the ECO's database (``FINISH_FROM = eco``). The routed wires are
+extracted with the platform's rules in a session of their own, since
+extraction drops the router's patch shapes from the database that it reads,
+and the SPEF is read at both corners. Setup is then repaired by sizing and pin
+swaps alone, because rebuffering needs the global routes of a net, which a
+routed database lacks (``RSZ-0074``). Hold is repaired with buffers. Both keep
+a margin of 3 ps for the nets that are drawn again. Only new and resized cells
+are legalised, the others locked. Every net on a new, resized or moved cell
+loses its wires, and so does every kept net whose M1 or M2 wires cross a new
+or moved cell, since those wires lie on the layers of the cells' pins.
 
-The stage is not yet part of the default flow. In its first trial the
-detailed router assigned tracks to every net again instead of the 1,184
-rerouted ones and reported over a million markers a third of the way through
-its first iteration, so it was stopped (``runs/route_run13.rst``). The
-setting ``FINISH_FROM`` selects the database that the finish stage reads, and
-is ``route`` until the ECO's routing converges.
+The detailed router then runs in a session of its own, which holds no timing
+data, on the nets that lost their wires. If markers remain after its last
+iteration, the nets in them lose their wires too, get their guides back and
+are routed again, for at most two rounds (``ECO_ROUTE_ROUNDS``), and the stage
+fails if markers are left. On run 15's database the repair made about 90
+changes (62 hold buffers, 22 resized cells, 6 pin swaps), the router reached
+0 markers in six iterations, and sign-off read -1.9 ps of setup slack at one
+input port path and +6.6 and +2.5 ps of hold slack at SS and FF
+(``runs/eco_route.rst``).
 
 Fill, extraction and views
 --------------------------

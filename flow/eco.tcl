@@ -1,5 +1,112 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# the nets named in a router report, with the markers counted by type and
+# layer
+proc report_markers {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set kinds [dict create]
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
+            incr count
+        } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    set net [$block findNet $name]
+                } elseif {[regexp {^iterm:(.+)$} $source -> name]} {
+                    set iterm [$block findITerm $name]
+                    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+                } else {
+                    continue
+                }
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
+            dict incr kinds "$type on $layer"
+        }
+    }
+    close $file
+    puts "markers: $count"
+    dict for {kind number} $kinds {
+        puts "  $kind: $number"
+    }
+    puts "  nets: [lsort [dict keys $nets]]"
+    list $count [dict values $nets]
+}
+
+# track assignment takes every net that has guides, wired or not, so only
+# the nets to be rerouted keep theirs
+proc clear_wired_guides {block} {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        }
+    }
+}
+
+# detailed route of the edited block
+# this part runs in a session of its own, started further down, which holds
+# no timing data, since the router alone takes about 14 GB. A marker that
+# stays to the last iteration can be held by a kept net, which has no guides,
+# so the router cannot move it. Each further round takes off the wires of
+# every net in the remaining markers, gives them back their guides and routes
+# again. Pin access is kept from the first round, as no cell changes after it.
+if {[info exists ::env(ECO_ROUTE)]} {
+    read_db $build/eco.placed.odb
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+
+    set guides [dict create]
+    foreach net [$block getNets] {
+        set list {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via [$guide getViaLayer]
+            lappend list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+        }
+        if {[llength $list]} {
+            dict set guides [$net getName] [join $list]
+        }
+    }
+    clear_wired_guides $block
+
+    set options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
+    detailed_route -output_drc $build/eco.drc.rpt {*}$options
+    lassign [report_markers $build/eco.drc.rpt] markers nets
+    for {set round 2} {$markers > 0 && $round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
+        clear_wired_guides $block
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            $net clearGuides
+            set list [expr {[dict exists $guides [$net getName]] ? [dict get $guides [$net getName]] : {}}]
+            foreach {layer via x0 y0 x1 y1 congested jumper term} $list {
+                set via [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+                set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+                $guide setIsJumper $jumper
+                $guide setIsConnectedToTerm $term
+            }
+        }
+        puts "round $round: [llength $nets] nets drawn again"
+        detailed_route -output_drc $build/eco.drc.round$round.rpt -no_pin_access {*}$options
+        lassign [report_markers $build/eco.drc.round$round.rpt] markers nets
+    }
+    if {$markers > 0} {
+        write_db $build/eco.unrouted.odb
+        error "$markers router markers left after $::env(ECO_ROUTE_ROUNDS) rounds, see $build/eco.unrouted.odb"
+    }
+    write_checkpoint eco
+    exit
+}
+
 read_kit_corners
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -49,11 +156,26 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires
 # only the endpoints that still miss are touched. Setup is repaired by sizing
 # and swaps alone, since rebuffering needs the global routes of a net, which a
-# routed database lacks (RSZ-0074).
+# routed database lacks (RSZ-0074). The margins cover the nets that are drawn
+# again, whose new wires the repair cannot see.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_passes 10 -skip_buffering -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+# hold endpoints that the repair leaves (RSZ-0064) get a buffer of their own
+# in front of the pin. The buffer and its net are named, since
+# insert_buffer crashed in the naming of an unnamed one.
+set mended 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [[$path_end path] pin]
+    if {[catch {insert_buffer -buffer_cell [lindex $::env(MIN_BUFFER) 0] -load_pins $pin -buffer_name eco_hold -net_name eco_hold} message]} {
+        puts "hold endpoint [get_full_name $pin] left: $message"
+    } else {
+        incr mended
+    }
+}
+puts "hold endpoints mended by hand: $mended"
 set_case_analysis 0 [get_ports scan_en]
 
 # the L, R and SL flavours of a cell have the same footprint and pins, so a
@@ -78,6 +200,33 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# what the repair changed, by kind
+set kinds [dict create added 0 resized 0 swapped 0 {pins swapped} 0 moved 0 {on a changed net} 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        dict incr kinds added
+        continue
+    }
+    set was [dict get $before $name]
+    set now [cell_state $inst]
+    if {$was eq $now} {
+        continue
+    }
+    if {[lindex $was 0] ne [lindex $now 0]} {
+        dict incr kinds [expr {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]] ? "swapped" : "resized"}]
+    } elseif {[lrange $was 1 3] ne [lrange $now 1 3]} {
+        dict incr kinds moved
+    } elseif {[lsort [lindex $was 4]] eq [lsort [lindex $now 4]]} {
+        dict incr kinds {pins swapped}
+    } else {
+        dict incr kinds {on a changed net}
+    }
+}
+puts "cells added [dict get $kinds added], resized [dict get $kinds resized],\
+    threshold swapped [dict get $kinds swapped], with pins swapped [dict get $kinds {pins swapped}],\
+    moved [dict get $kinds moved], on a changed net [dict get $kinds {on a changed net}]"
 
 # the nets on a new, resized or moved cell, or on a changed pin, lose their
 # wires for the router
@@ -179,24 +328,17 @@ global_route -end_incremental
 global_connect
 check_supplies eco
 
-# track assignment takes every net that has guides, wired or not, so only
-# the nets to be rerouted keep theirs
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-    }
-}
+# detailed route, in a session of its own
+write_db $build/eco.placed.odb
+exec env ECO_ROUTE=1 openroad -exit -no_init -threads $::env(THREADS) -log $build/eco.route.log [info script] >@ stdout 2>@ stderr
 
-detailed_route \
-    -output_drc $build/eco.drc.rpt \
-    -drc_report_iter_step 1 \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1
-write_checkpoint eco
-
-# parasitics of the new wires
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/eco.spef
+# parasitics of the new wires, extracted apart like those of the routed
+# database
+exec openroad -exit -no_init -threads $::env(THREADS) << "
+    read_db $build/eco.odb
+    define_process_corner -ext_model_index 0 rcx
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $build/eco.spef
+" >@ stdout 2>@ stderr
 puts "after the ECO:"
 read_parasitics $build/eco.spef

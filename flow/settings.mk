@@ -97,9 +97,16 @@ HOLD_MARGIN_PS = 15
 ROUTE_THREADS = 8
 ROUTE_ITERATIONS = 64
 
+# ECO
+# the router holds the whole routed block, 14 GB on four threads
+ECO_THREADS = 4
+ECO_SETUP_MARGIN_PS = 3
+ECO_HOLD_MARGIN_PS = 3
+ECO_ROUTE_ROUNDS = 2
+
 # finishing
-# the stage whose database is filled and extracted: route, or eco once its
-# detailed route converges (runs/route_run13.rst)
-FINISH_FROM = route
+# the stage whose database is filled and extracted, eco or route (which
+# leaves the ECO out)
+FINISH_FROM = eco
 FILL_CELLS = $(foreach vt,$(VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY = fakeram.*

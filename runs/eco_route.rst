@@ -104,3 +104,153 @@ keep-outs on M2). The run was then killed by the kernel for lack of memory
 (17.2 GB resident) while two sign-off runs shared the machine, so its
 convergence is not known. The stage stays out of the default flow
 (``FINISH_FROM = route``), and no timing after the ECO was measured.
+
+Run 15's database
+-----------------
+
+The stage of e12fc84 was run unchanged on run 15's routed database (see
+Balanced clock leaves and SRAM clock buffers), on four threads and in a
+build folder of its own. It converged. The repair took the estimate from -60.7 ps to
++0.2 ps of setup slack with 21 resizes (5 larger, 16 threshold swaps) and
+4 pin swaps, and hold from -13.0 ps to +0.2 ps. ``RSZ-0032`` again reported
+one hold buffer where the database gained 32 (``BUFx2_ASAP7_75t_R``), and
+17 cells ended with another master. Legalisation moved 37 cells (61.9 um in
+all, at most 21.5 um). 86 cells had changed, and 230 nets were routed again,
+86 of them kept nets that crossed a new or moved cell.
+
+.. list-table:: Markers after each iteration of the ECO's detailed route on run 15
+   :header-rows: 1
+
+   * - stage
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - as in e12fc84
+     - 817
+     - 9
+     - 4
+     - 0
+     -
+     -
+   * - with margins, router apart
+     - 1,113
+     - 25
+     - 11
+     - 5
+     - 5
+     - 0
+
+Pin access took 17 minutes and iterations 0 and 1 about 18 minutes each,
+since they cover the whole die. The other iterations took seconds. After
+iteration 1 the markers of the first run were a short on M3
+(``u_lane_zone/_07584_`` against ``u_lane_zone/net5093``), cut spacing on
+V5 (``u_front_end/_12452_``, ``u_front_end/_03487_``), spacing and
+end-of-line keep-outs on M2 (``u_lane_zone/net3801`` against
+``u_lane_zone/_30226_``) and a recheck of ``net6954`` on M2 and M3. The
+router cleared all of them, the kept nets among them included, so the stall
+of run 13 did not come back. The router peaked at 17.1 GB in the session
+that also held the timing data. Extracted again, the block then read
+-1.1 ps of setup slack and -0.1 ps of hold slack, since the repair had no
+margin for the nets that were drawn again.
+
+Changes
+~~~~~~~
+
+The repair now keeps a margin of 3 ps for setup and for hold
+(``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``). The shift of slack that
+rerouting caused above was 1.3 ps for setup and 0.3 ps for hold. The
+router runs in a session of its own that reads the edited database and
+holds no timing data, which took its peak from 17.1 GB to 14.1 GB on four
+threads (``ECO_THREADS``). If markers remain after the last iteration, the
+nets named in them lose their wires, get back their guides and are routed
+again with the pin access of the first round, for at most
+``ECO_ROUTE_ROUNDS`` rounds. The stage fails if markers are left. Hold
+endpoints that the repair leaves get a buffer of their own by
+``insert_buffer -load_pins``, with the buffer and its net named, since the
+unnamed call crashed in ``dbBlock::makeNewInstName``.
+
+A first try with margins of 5 ps (setup) and 10 ps (hold) was dropped. It
+resized 51 cells for setup, and hold repair found 274 endpoints within the
+margin, stopped with ``RSZ-0064`` and reported a worst hold slack of
+-36.0 ps at a scan input. The unnamed ``insert_buffer`` that followed then
+crashed the stage.
+
+.. list-table:: What the repair changed, at margins of 3 ps
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - hold buffers added
+     - 62
+   * - resized
+     - 7
+   * - threshold swapped
+     - 15
+   * - pins swapped
+     - 6
+   * - on a net that a new buffer split
+     - 63
+
+Legalisation moved 69 cells (92.4 um in all, at most 21.5 um), 153 cells
+had changed and 380 nets were routed again, 132 of them kept nets that
+crossed a new or moved cell. The stage took 69 minutes, of which the
+detailed route took 37 and pin access 20. Neither the round loop nor the
+hand-placed hold buffers were needed, so neither has run.
+
+About 90 changes are more than an ECO should carry. Two thirds are hold
+buffers (``BUFx2_ASAP7_75t_R``), most of which lengthen chains of earlier
+hold buffers, and 8 of which end at scan inputs. The hold repair's worst
+endpoints were scan inputs of the SRAM read registers and SRAM write-data
+inputs, whose misses appear only once the wires are drawn. They belong to
+the hold margin of the routing stage.
+
+Sign-off
+~~~~~~~~
+
+The finishing stage was run from the ECO's database, and the timing checks
+of sign-off on its result. Before the ECO the figures are those of run 15.
+
+.. list-table:: Sign-off timing before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - run 15, routed
+     - run 15 with the ECO
+   * - setup at SS
+     - -60.7 ps, 17 endpoints
+     - -1.9 ps, 1 endpoint
+   * - setup at TT and FF
+     - +113.3 and +158.7 ps
+     - +112.8 and +158.5 ps
+   * - hold at SS and FF
+     - -13.0 and -8.9 ps
+     - +6.6 and +2.5 ps
+   * - pins over the slew limit at SS, TT and FF
+     - 161, 17 and 16
+     - 167, 17 and 16
+   * - worst slew at SS
+     - 449.5 ps
+     - 452.2 ps
+   * - clock-pin slew at TT
+     - 97.5 ps, 22 pins
+     - 97.5 ps, 22 pins
+
+The one setup miss is the path from ``scan_in[4]`` to the scan input of
+``u_front_end/u_dmrs_estimator.u_generator.identity_odd[13]`` in the
+functional mode, through twelve hold buffers of the earlier stages::
+
+   fail setup/func/SS: -0.001852 ns (at least 0), scan_in[4] to
+   u_front_end/u_dmrs_estimator.u_generator.identity_odd[13]$_DFFE_PP_/SI;
+   1 of 23122 endpoints miss
+
+The flow's own timing of the same database reads +1.8 ps of setup slack
+at worst and +2.5 ps of hold slack, so it times this input port path at
+least 3.7 ps more kindly than sign-off. The cause of that difference was
+not checked. The ECO does not repair slews, and the worst slews stay at
+the clk root buffer's input and in the front end. The corners, parasitics,
+sdc, constrained and exceptions checks pass. The layout checks (routing,
+antenna, drc, lvs) and the GDS were not run on the ECO's database, so the
+router's clean report is the only evidence for its wires so far.
