@@ -16,3 +16,4 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 13 ECO,eco_route,75b677b (scripts of 224c9c4),4,82274,ECO on run 13's routed database; detailed route stopped at 10 markers,timing-driven,+0.5 (estimate),0.0 (estimate),-21.5 (estimate),,10 (router),43112,
 14,signoff_run14,75b677b (scripts of 4146f62),4,82274,GDS and whole sign-off (make signoff from a clean checkout),timing-driven,-154.5,-0.91,-49.5,0,0 (router),43112,56.6
 15,clock_balance_run15,75b677b (scripts of 5f1ecab),4,82274,GDS and whole sign-off (stages from the clock tree on; run 14's cloning),timing-driven,-60.7,-0.26,-13.0,0,0 (router),43112,56.6
+16,clock_trunk_run16,75b677b (scripts of 41799dc from the clock tree on; run 15's cloning),4,82274,GDS and whole sign-off (without the ECO),timing-driven,-1.7,-0.002,-4.2,0,0 (router),43112,56.2
