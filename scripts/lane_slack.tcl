@@ -69,7 +69,20 @@ set outside {rqueue\.|sequencer\.(credits|fetch_)|llr_unit\.(capture_|scale\.)|o
 # worst setup and hold slack and their TNS over the data pins of each stage's
 # registers. A register of the zone in no stage and not outside means the
 # names have changed, and the table would be incomplete.
+# a register whose data input is tied holds a constant and has no path to
+# time. Synthesis keeps such registers, since it keeps every RTL register.
+proc tied {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set table [dict create]
+set constant [dict create]
 set unknown {}
 foreach pin [all_registers -edge_triggered -data_pins] {
     if {[get_property $pin name] ne "D"} {
@@ -82,7 +95,11 @@ foreach pin [all_registers -edge_triggered -data_pins] {
     set found 0
     foreach {stage cycle pattern} $stages {
         if {[regexp "^($pattern)" $local]} {
-            dict lappend table $stage [list [get_property $pin slack_max] [get_property $pin slack_min] $name $pin]
+            if {[tied $pin]} {
+                dict incr constant $stage
+            } else {
+                dict lappend table $stage [list [get_property $pin slack_max] [get_property $pin slack_min] $name $pin]
+            }
             set found 1
             break
         }
@@ -134,6 +151,10 @@ foreach {stage cycle pattern} $stages {
     lappend rows [format "%d,%s,%d,%.1f,%.1f,%.1f,%.1f,%s" $stage $cycle [llength $entries] $setup $setup_tns $hold $hold_tns $estimated]
     puts [format "  %-5d %-5s %9d %12.1f %12.1f %12.1f %12.1f  %s%s" $stage $cycle [llength $entries] $setup $setup_tns $hold $hold_tns $endpoint \
         [expr {[llength $estimated] ? " ($estimated from an SRAM)" : ""}]]
+}
+
+dict for {stage count} $constant {
+    puts "  stage $stage: $count registers with a tied data input, left out"
 }
 
 # a table with a stage missing is not handed off
