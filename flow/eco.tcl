@@ -165,11 +165,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
 # hold endpoints that the repair leaves (RSZ-0064) get a buffer of their own
 # in front of the pin. The buffer and its net are named, since
-# insert_buffer crashed in the naming of an unnamed one.
+# insert_buffer crashed in the naming of an unnamed one, and named apart,
+# since a net with the name of an instance is misread in a SPEF.
 set mended 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
     set pin [[$path_end path] pin]
-    if {[catch {insert_buffer -buffer_cell [lindex $::env(MIN_BUFFER) 0] -load_pins $pin -buffer_name eco_hold -net_name eco_hold} message]} {
+    if {[catch {insert_buffer -buffer_cell [lindex $::env(MIN_BUFFER) 0] -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net} message]} {
         puts "hold endpoint [get_full_name $pin] left: $message"
     } else {
         incr mended
