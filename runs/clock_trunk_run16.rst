@@ -188,8 +188,10 @@ What is left
   (the pin channel between the two channel memories, 2.89% there in run 15),
   where the tree of the memory bank zone now puts a level-3 buffer. The grid
   in that channel, or the placement of the clock buffers in it, is the work.
-- The two setup and three hold misses are within 5 ps. They are the ECO's
-  work, which did not run in this run (``FINISH_FROM = route`` at 41799dc).
+- The two setup and three hold misses are within 5 ps. The ECO, which did
+  not run in this run (``FINISH_FROM = route`` at 41799dc), was run on its
+  routed database afterwards, and the sign-off timing checks then passed
+  every setup and hold item (``runs/eco_route.rst``).
 - The ``rtl`` failure is that of the old synthesis, which this run reuses.
   Synthesis with every register kept was checked on its floorplan database
   only.

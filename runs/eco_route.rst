@@ -254,3 +254,55 @@ the clk root buffer's input and in the front end. The corners, parasitics,
 sdc, constrained and exceptions checks pass. The layout checks (routing,
 antenna, drc, lvs) and the GDS were not run on the ECO's database, so the
 router's clean report is the only evidence for its wires so far.
+
+Run 16's database
+-----------------
+
+The stage as committed in 978332c ran on run 16's routed database (the
+clock trunk of ``runs/clock_trunk_run16.rst``), on four threads. Sign-off
+had read -1.7 ps of setup at SS (two lane stage 4 endpoints) and -4.2 ps of
+hold at FF (three endpoints from ``clk`` to ``aclk``) on that database. The
+repair found 5 setup and 23 hold endpoints within its margins, resized 2
+cells, added 27 hold buffers, one of them by hand after ``RSZ-0064``, and
+legalisation moved new cells by 14.5 um in all (at most 8.3 um). 55 cells
+had changed and 407 nets were routed again, 48 of them kept nets crossing a
+new cell. The router left 619, 25, 8 and 0 markers after iterations 0 to 3.
+The flow's own timing of the finished database read +4.4 ps of setup and
++2.9 ps of hold slack.
+
+The finishing stage then read the ECO's database, and the sign-off command
+was run on it for its timing checks alone
+(``--only slack,clocks,electrical``)::
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row gimhaero_mld:slack: remove the row
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 94.739 ps (at most 60), u_front_end/channel_rdata0[102]$_DFFE_PP_/CLK;
+           20 of 10977 pins over
+   figures: period_ns=0.94118 setup_slack_ns=0.004419 hold_slack_ns=0.00321
+
+.. list-table:: Sign-off timing of run 16 before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - run 16, routed
+     - run 16 with the ECO
+   * - setup at SS, TT and FF
+     - -1.7, +108.7 and +157.4 ps
+     - +4.4, +110.3 and +158.7 ps
+   * - hold at SS, TT and FF
+     - +2.9, +0.8 and -4.2 ps
+     - +8.1, +5.3 and +3.2 ps
+   * - pins over the slew limit
+     - 0
+     - 0
+   * - clock-pin slew at TT
+     - 94.7 ps, 20 pins
+     - 94.7 ps, 20 pins
+
+Every setup and hold item passes, and the slack check failed only on its
+pending row, which is removed. The other checks (drc, lvs, routing, ir,
+gatesim, equiv and the rest) and the GDS were not run on the ECO's
+database, so for its wires the router's report of 0 markers is the only
+evidence so far.

@@ -17,10 +17,10 @@ and signal wires, without the power grid).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, clocks and rtl open; ir failed (new), electrical failed only on its pending row, which the run made stale (now removed), record failed since the run was not recorded | run 16, scripts of 41799dc from the clock tree on |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, clocks and rtl open; ir failed (new), electrical failed only on its pending row, which the run made stale (now removed), record failed since the run was not recorded. After the ECO (timing checks only) slack and electrical pass and clocks stays open | run 16, scripts of 41799dc from the clock tree on; ECO of 978332c |
 | whole `make signoff` from a clean checkout | a verdict in both modes | reached GDS and a verdict: 24 checks pass; rtl, slack, clocks and electrical open, record failed on its stale pending row | run 14, 4146f62 |
-| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | -1.7 ps at SS (2 endpoints in lane stage 4), +108.7 ps at TT, +157.4 ps at FF; -60.7 ps in run 15 | run 16, sign-off |
-| hold at SS and FF | hold slack of 0 or more | +2.9 ps at SS, -4.2 ps at FF (3 endpoints from `clk` to `aclk`); -13.0 and -8.9 ps in run 15 | run 16, sign-off |
+| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +4.4 ps at SS, +110.3 ps at TT, +158.7 ps at FF after the ECO; -1.7 ps at SS before it (2 endpoints in lane stage 4); -60.7 ps in run 15 | run 16 with the ECO, sign-off timing checks |
+| hold at SS and FF | hold slack of 0 or more | +8.1 ps at SS, +3.2 ps at FF after the ECO; +2.9 and -4.2 ps before it (3 endpoints from `clk` to `aclk`); -13.0 and -8.9 ps in run 15 | run 16 with the ECO, sign-off timing checks |
 | clock skew | at most 80 ps | clk registers 73.4 ps at SS, 78.2 ps at FF (80.7 and 63.6 ps in run 15); aclk 8.2 ps | run 16, `make check-layout` |
 | port register skew | within 47.1 ps of the mean port arrival | 20.3 ps at SS | run 16, sign-off |
 | clock-pin slew at TT | at most 60 ps | 94.7 ps, 20 of 10,977 pins (97.5 ps, 22 pins in run 15) | run 16, sign-off |
@@ -51,8 +51,9 @@ the leaves (719 delay buffers, 957 in run 15), 20% slew and capacitance
 margins, and legalisation of new and resized cells only
 (`runs/clock_trunk_run16.rst`). It was signed off without the ECO, which was
 not yet in the default flow. The ECO stage now converges and is in the
-default flow (`runs/eco_route.rst`): on run 15's database it took setup at SS
-from -60.7 to -1.9 ps and hold at FF from -8.9 to +2.5 ps. Run 14 is the first
+default flow (`runs/eco_route.rst`): on run 16's database it added 27 hold
+buffers and resized 2 cells, and the sign-off timing checks then passed
+every setup and hold item (+4.4 ps at SS, +3.2 ps of hold at FF). Run 14 is the first
 `make signoff` from a clean checkout (`runs/signoff_run14.rst`). The earlier
 routed runs are in `runs/clock_balance_run15.rst`, `runs/signoff_run12.rst`
 and `runs/route_run13.rst`.
@@ -60,9 +61,9 @@ and `runs/route_run13.rst`.
 ## RTL freeze
 
 The RTL is frozen at commit 75b677b. No RTL file has changed since, and the
-routed runs call for no RTL change. After run 16 the worst setup paths are
-two lane stage 4 paths at -1.7 ps, and the hold misses are three paths from
-`clk` to `aclk` at -4.2 ps at FF, both within the ECO's reach. The clock-pin
+routed runs call for no RTL change. After run 16's routing the worst setup
+paths were two lane stage 4 paths at -1.7 ps and the hold misses three paths
+from `clk` to `aclk` at -4.2 ps at FF, and the ECO closed both. The clock-pin
 slew and the IR drop come from the clock tree of the memory bank zone. All
 are work for the scripts, not the RTL.
 
@@ -89,11 +90,12 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The block is not signed off. In run 16, setup misses by 1.7 ps at SS and
-  hold by 4.2 ps at FF, 20 clock pins exceed the slew limit at TT (94.7 ps)
-  and the static IR drop on VDD is 3.10%, and the RTL comparison (`rtl`)
-  fails on the old synthesis that run 16 reuses. The ECO stage, now in the
-  default flow, has not run on a run 16 database in a sign-off run.
+- The block is not signed off. In run 16, 20 clock pins exceed the slew
+  limit at TT (94.7 ps) and the static IR drop on VDD is 3.10%, and the RTL
+  comparison (`rtl`) fails on the old synthesis that run 16 reuses. Setup
+  and hold missed by 1.7 and 4.2 ps after routing and pass after the ECO,
+  now in the default flow, but only the timing checks were run on the ECO's
+  database.
 - Synthesis now keeps every RTL register, and the `rtl` check passed its
   register and SRAM items on that netlist's floorplan database. No routed
   run of it has been signed off yet: `make signoff` from a clean checkout of
