@@ -13,6 +13,25 @@ proc read_kit {} {
     }
 }
 
+# one corner alone, slow (SS) or fast (FF), for sessions that must not mix
+# the two. The SRAMs' typical view serves both.
+proc read_kit_corner {corner} {
+    switch $corner {
+        slow { set libs $::env(SLOW_LIBS) }
+        fast { set libs $::env(FAST_LIBS) }
+        default { error "the corner is '$corner', not slow or fast" }
+    }
+    suppress_message STA 1212
+    suppress_message ORD 2011
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $libs $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
 # the stages after placement repair setup at SS and hold at SS and FF. The
 # SRAM macros have a typical view only, which serves both corners.
 proc read_kit_corners {} {

@@ -26,14 +26,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 # one corner a session, since with both loaded the fast view takes the slow
 # clock-to-output delays
 set corner $::env(VIEW_CORNER)
-set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib [concat $libs $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
+read_kit_corner $corner
 read_db $build/final.odb
 read_spef $build/final.spef
 set ::clock_tree_built 1

@@ -7,21 +7,8 @@ if {![file exists $::env(CHECK_DB)]} {
 # one corner a session, SS unless CHECK_CORNER is fast. The SRAMs' typical
 # view serves both.
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
-switch $corner {
-    slow { set libs $::env(SLOW_LIBS) }
-    fast { set libs $::env(FAST_LIBS) }
-    default { error "CHECK_CORNER is '$corner', not slow or fast" }
-}
+read_kit_corner $corner
 set corner_name [dict get {slow SS fast FF} $corner]
-suppress_message STA 1212
-suppress_message ORD 2011
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib [concat $libs $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
 read_db $::env(CHECK_DB)
 
 # before the clock tree the clocks stay ideal (CHECK_CLOCKS=ideal), after it

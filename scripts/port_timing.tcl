@@ -4,20 +4,7 @@ source flow/common.tcl
 # CHECK_SPEF. The SPEF is read ahead of the constraints, as sign-off does, so
 # that the budgets refer to the same registers.
 set corner $::env(CHECK_CORNER)
-switch $corner {
-    slow { set libs $::env(SLOW_LIBS) }
-    fast { set libs $::env(FAST_LIBS) }
-    default { error "CHECK_CORNER is '$corner', not slow or fast" }
-}
-suppress_message STA 1212
-suppress_message ORD 2011
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib [concat $libs $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
+read_kit_corner $corner
 read_db $::env(CHECK_DB)
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
