@@ -40,17 +40,23 @@ Synthesis
 Yosys reads the RTL with ``read_slang`` and flattens it. Every RTL register is
 kept as a flip-flop of its own, under its RTL name, so that the sign-off
 comparison of the RTL with the final netlist can pair the two register by
-register. Yosys's ``synth`` merges registers with equal inputs, removes those
-that never leave their reset value, recodes state machines and folds address
-registers into ROMs, and in runs 12 to 15 the comparison then found 201 RTL
-registers without a partner and 2,455 whose next state differed, among them
-the counters behind every SRAM input. ``flow/synth.tcl`` therefore runs the
-passes of ``synth`` itself, with every flip-flop marked ``keep``, constant
-drivers kept (``-keepdc``) and without ``fsm``, ROM inference or
-``memory_dff``. This gives 11,254 flip-flops for the RTL's 11,254 registers and
-84,861 cells (82,274 before). On the floorplan database of that netlist the
-comparison proved 11,158 registers and all 1,364 SRAM inputs, and the other
-96 (``stage7_cross``) rest on its random runs, which found no difference.
+register. Yosys's ``synth`` merges registers with equal inputs, recodes state
+machines and folds address registers into ROMs, and in runs 12 to 15 the
+comparison then found 201 RTL registers without a partner and 2,455 whose
+next state differed, among them the counters behind every SRAM input.
+``flow/synth.tcl`` therefore runs the passes of ``synth`` itself, with every
+flip-flop marked ``keep`` and without ``fsm``, ROM inference or
+``memory_dff``.
+
+Runs 17 and 18 also kept constant drivers (``-keepdc``). That kept 212
+register bits whose input is a constant, such as the low bits of shifted
+partial products in the LLR scaling, the high bits of squares in the lanes and
+bit 0 of both AXI responses, and it filled the fixed outline to 55.31%, over
+the starting utilization of 54% by more than a point. Without ``-keepdc`` these
+bits become constants, as in ``synth``, and the netlist has 11,042 flip-flops
+and 82,855 cells (11,254 and 84,861 with it). The standard cells then take
+11,835.5 um2 after scan replacement (12,145.0 um2 with it), and the floorplan
+is 54.59% full.
 
 Operand cloning
 ---------------

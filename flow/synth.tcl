@@ -25,32 +25,32 @@ foreach module [tee -q -s result.string select -list-mod *] {
 
 yosys proc -norom
 flatten
-opt_expr -keepdc
+opt_expr
 opt_clean
-wreduce -keepdc
+wreduce
 opt_clean
 
 # every RTL register stays a flop of its own, so that the RTL check can pair
-# them one to one. synth would merge registers of equal input, drop those that
-# never leave their reset value, recode the state machines and fold address
-# registers into ROMs, so its passes are run here with the flops kept, with
-# -keepdc, and without fsm, ROMs or memory_dff.
+# them one to one. synth would merge registers of equal input, recode the
+# state machines and fold address registers into ROMs, so its passes are run
+# here with the flops kept and without fsm, ROMs or memory_dff. Register bits
+# whose input is a constant still become constants.
 setattr -set keep 1 {t:$*dff*}
-opt -nodffe -nosdff -keepdc
-opt -keepdc
-wreduce -keepdc
+opt -nodffe -nosdff
+opt
+wreduce
 peepopt
 opt_clean
 alumacc
 share
-opt -keepdc
+opt
 memory_collect
 opt_clean
-opt -fast -full -keepdc
+opt -fast -full
 memory_map
-opt -full -keepdc
+opt -full
 techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -fast -keepdc
+opt -fast
 opt_clean -purge
 
 # register names survive into the netlist for equivalence

@@ -40,6 +40,11 @@ sources.VDD = [["M9", 12.28, 26.50], ["M9", 55.48, 26.50], ["M9", 98.68, 26.50],
 sources.VSS = [["M9", 30.68, 26.50], ["M9", 73.88, 26.50], ["M9", 117.08, 26.50], ["M9", 160.28, 26.50], ["M9", 203.48, 26.50], ["M9", 246.68, 26.50], ["M9", 289.88, 26.50], ["M9", 333.08, 26.50], ["M9", 376.28, 26.50], ["M9", 30.68, 79.40], ["M9", 73.88, 79.40], ["M9", 117.08, 79.40], ["M9", 160.28, 79.40], ["M9", 203.48, 79.40], ["M9", 246.68, 79.40], ["M9", 289.88, 79.40], ["M9", 333.08, 79.40], ["M9", 376.28, 79.40]]
 
 [[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0 (interface chapter, section Register port)"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word and address bits 1:0 are ignored (interface chapter, section Register port)"
