@@ -53,10 +53,16 @@ register bits whose input is a constant, such as the low bits of shifted
 partial products in the LLR scaling, the high bits of squares in the lanes and
 bit 0 of both AXI responses, and it filled the fixed outline to 55.31%, over
 the starting utilization of 54% by more than a point. Without ``-keepdc`` these
-bits become constants, as in ``synth``, and the netlist has 11,042 flip-flops
-and 82,855 cells (11,254 and 84,861 with it). The standard cells then take
-11,835.5 um2 after scan replacement (12,145.0 um2 with it), and the floorplan
-is 54.59% full.
+bits become constants, as in ``synth``. One of them held bit 0 of the DMRS
+generator's odd identity (2*n_id + 1), which is loaded only when a symbol is
+selected, so its start value stayed undefined until then and the comparison
+found 22 registers behind it that differed. The generator now registers n_id
+alone and appends the constant 1 where the product is formed. The netlist then
+has 11,042 flip-flops and 83,180 cells (11,254 and 84,861 before), the
+standard cells take 11,876.8 um2 after scan replacement (12,145.0 um2), and
+the floorplan is 54.69% full. On that floorplan database the comparison
+proved all but 116 of 35,033 points, which rest on its random runs
+(``stage7_cross`` in the lanes).
 
 Operand cloning
 ---------------

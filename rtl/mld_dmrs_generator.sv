@@ -28,6 +28,7 @@ module mld_dmrs_generator (
   logic [8:0]  cinit_factor;
   logic [13:0] product_low;
   logic [8:0]  product_high;
+  logic [12:0] identity_copy;
   logic [13:0] identity_odd;
   logic [30:0] c_init;
   logic [12:0] advance_left;
@@ -98,7 +99,7 @@ module mld_dmrs_generator (
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
       cinit_factor <= 9'(14 * act_slot_number) + 9'(symbol) + 9'd1;
-      identity_odd <= {act_n_id[12:0], 1'b1};
+      identity_copy <= act_n_id[12:0];
     end
     if (state == PRODUCT) begin
       product_low <= 14'(cinit_factor[4:0] * identity_odd);
@@ -106,6 +107,7 @@ module mld_dmrs_generator (
     end
   end
 
+  assign identity_odd = {identity_copy, 1'b1};
   assign c_init = {product_low + {product_high, 5'd0}, act_n_id, 1'b0};
 
   // next sixteen bits of both sequences, all from the current state
