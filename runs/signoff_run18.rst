@@ -101,7 +101,21 @@ on run 18's flow folder with the row removed (fc99741) then gave::
    PASS  clocks       16 of 16 items passed, 1466 s
    SIGNOFF PARTIAL gimhaero_mld (not signed off): 1 passed; not run: lock, design, ...
 
-A whole run that gives the verdict without the row has not been made.
+The whole command was then run again on run 18's flow folder from a
+checkout of 502d6e5, whose sign-off configuration differs from 1e680f9's
+only by the removed row (``signoff run signoff/gimhaero_mld.toml -D
+flow=... -j 6``, 61 minutes, ended 08:30)::
+
+   PASS  clocks       16 of 16 items passed, 2768 s
+   PASS  rtl          7 of 7 items passed, 3249 s
+   PASS  mutants      2 of 2 items passed, 3643 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: ... setup_slack_ns=0.008302 hold_slack_ns=0.002515 timed_endpoints=47616 ...
+   SIGNOFF PASS gimhaero_mld: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 18's database is therefore signed off by the command. The make target
+that built it still failed on the project's own utilisation check below, and
+it was not a single ``make signoff`` that gave the pass.
 
 .. list-table:: Runs 16 and 18 in sign-off
    :header-rows: 1

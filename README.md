@@ -6,9 +6,10 @@ FFT, estimates the 2x2 channel from the DMRS, triangularises it in both column
 orders and enumerates every point of one layer in each candidate lane while it
 slices the other layer exactly, so the max-log LLRs of both layers of 64-QAM or
 256-QAM are exact. The block is a flat ASAP7 design with eight SRAM macros,
-built for 1.0625 GHz at the SS corner. It is not signed off: the sign-off
-command's last run failed only on a pending row that the run made stale, and
-one of the project's own checks (the starting utilisation) misses its target.
+built for 1.0625 GHz at the SS corner. It is not signed off. The sign-off
+command passes run 18's database (SIGNOFF PASS when run again with a stale
+pending row removed), but in that run one of the project's own checks (the
+starting utilisation) misses its target.
 
 ![routed layout](runs/route_run18.png)
 
@@ -24,7 +25,7 @@ this run's `signoff run --record` wrote.
 
 | target | specification | measured in run 18 | check |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; `clocks` passes every item but fails on its pending row, which the run made stale (now removed) | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; `clocks` passes every item but fails on its pending row, which the run made stale. Run again on the same database from 502d6e5 with the row removed: SIGNOFF PASS, 29 checks pass | sign-off |
 | core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +8.3 ps at SS, +110.4 ps at TT, +162.8 ps at FF | sign-off `slack` |
 | hold at SS and FF | hold slack of 0 or more | +16.2 ps at SS, +2.5 ps at FF | sign-off `slack` |
 | scan shift at 100 MHz | setup and hold of 0 or more | +4,675.7 ps of setup, +2.5 ps of hold at FF | sign-off `slack` |
@@ -62,16 +63,19 @@ resized or swapped 5 cells, and its route converged in one round
 
 ## RTL freeze
 
-The RTL is frozen at commit 75b677b. No RTL file has changed since, and the
-routed runs call for no RTL change. At freeze the synthesized standard cells
+The RTL is frozen at commit 75b677b. One change has followed, at 471103a,
+after run 18: the DMRS generator registers n_id alone and appends the
+constant 1 of its odd identity where the product is formed, so that
+synthesis can turn constant register bits into constants and the `rtl` check
+still pairs every register (`doc/implementation.rst`, section Synthesis). At freeze the synthesized standard cells
 take 10,947 um2 (11,742 um2 after scan replacement) and the eight macros
 11,539 um2. With the starting utilization of 54% and the floorplan's height
 rule (the larger of 94 um and the height for an aspect ratio of 4, in whole
 rows, plus up to seven rows to put the bank on the macro pin grid), the core
 is 411.53 x 104.76 um (43,112 um2, aspect ratio 3.93) and the die
 413.69 x 106.92 um. The outline is now fixed (`CORE_SIZE`). Synthesis that
-keeps every RTL register, which the `rtl` check needs, fills it to 55.3% at
-the floorplan.
+kept every RTL register with its constant bits filled it to 55.3% at the
+floorplan in run 18; synthesis at 471103a fills it to 54.69%.
 
 ## What is closed and what is open
 
@@ -91,14 +95,15 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The block is not signed off. Run 18's verdict was SIGNOFF FAIL because the
   pending row for `clocks`, written when the clock-pin slew failed, had
-  nothing left to hold. The row is removed, and `signoff run --only clocks`
-  on run 18's database then passed 16 of 16 items, but no whole run has yet
-  given the verdict without it.
-- The starting utilisation is 55.31% at the floorplan against 54% within 1
-  point in `scripts/check_utilisation.py`. The outline has been fixed since
-  RTL freeze and never grows, and synthesis that keeps every RTL register
-  added the cells. The floorplan check (`scripts/check_floorplan.py`) allows
-  1.5 points and passes, so the two own checks disagree on the tolerance.
+  nothing left to hold. The row is removed, and the command run again on run
+  18's database gave SIGNOFF PASS, but no single `make signoff` has yet given
+  SIGNOFF PASS with every own check passing.
+- The starting utilisation is 55.31% at the floorplan in run 18 against 54%
+  within 1 point in `scripts/check_utilisation.py`. Synthesis at 471103a
+  turns constant register bits into constants and fills the floorplan to
+  54.69%, but no whole `make signoff` has built that commit yet. The
+  floorplan check (`scripts/check_floorplan.py`) allows 1.5 points, so the
+  two own checks disagree on the tolerance.
 - Release 1.0 is not made.
 - 64-QAM runs at 94 cycles an element, set by the QR unit, instead of the
   lanes' 32 (specification, section Clocks and throughput).
