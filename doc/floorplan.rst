@@ -47,9 +47,10 @@ margin of 1.08 um on every side (four rows, 20 sites), which holds the pins.
      - 54.4%
 
 The outline is now a setting and never grows. Synthesis that keeps every RTL
-register (see :doc:`implementation`) gives 12,145.0 um2 of cells after scan
-replacement, which fills the fixed core to 54.9% (55.3% with taps), within
-1.5 points of the starting utilization.
+register and turns constant register bits into constants (see
+:doc:`implementation`) gives 11,876.8 um2 of cells after scan replacement,
+which fills the fixed core to 54.3% (54.69% with taps), within 1 point of the
+starting utilization.
 
 The 94 um minimum holds the two R queues (2 x 46.8 um) in one column and leaves
 a tapped band of at least 10 um under the 84 um bank macros. At this size the
@@ -258,7 +259,7 @@ the targets of this chapter.
    * - check
      - rule
    * - utilization
-     - the setting is 54%, and cells, taps and macros over the core are within 1.5 points of it at the floorplan
+     - the setting is 54%, and cells, taps and macros over the core are within 1 point of it at the floorplan
    * - keep-outs
      - no standard cell within the halo of a macro
    * - macros
