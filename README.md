@@ -102,8 +102,8 @@ Open, each listed in `signoff/pending` with its figure:
   within 1 point in `scripts/check_utilisation.py`. Synthesis at 471103a
   turns constant register bits into constants and fills the floorplan to
   54.69%, but no whole `make signoff` has built that commit yet. The
-  floorplan check (`scripts/check_floorplan.py`) allows 1.5 points, so the
-  two own checks disagree on the tolerance.
+  floorplan check (`scripts/check_floorplan.py`), which allowed 1.5 points,
+  now allows 1 point like the utilisation check.
 - Release 1.0 is not made.
 - 64-QAM runs at 94 cycles an element, set by the QR unit, instead of the
   lanes' 32 (specification, section Clocks and throughput).
