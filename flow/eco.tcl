@@ -155,11 +155,11 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted wires
 # only the endpoints that still miss are touched. Setup is repaired by sizing
-# and swaps alone, since rebuffering needs the global routes of a net, which a
-# routed database lacks (RSZ-0074). The margins cover the nets that are drawn
-# again, whose new wires the repair cannot see.
+# and swaps alone, since adding or removing a buffer needs the global routes
+# of its nets, which a routed database lacks (RSZ-0074). The margins cover the
+# nets that are drawn again, whose new wires the repair cannot see.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_passes 10 -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_passes 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
