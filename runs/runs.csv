@@ -20,3 +20,4 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 16 ECO,eco_route,75b677b (scripts of 978332c on run 16's routed database),4,82274,ECO and sign-off timing (slack clocks electrical),timing-driven,+4.4,0.0,+3.2,,0 (router),43112,
 17,clean_run17,41799dc (make signoff from a clean checkout; scripts of 41799dc),4,84861,GDS and sign-off (the session ended before drc ir and rtl gave a verdict),timing-driven,-13.9,-0.061,-10.2,0,0 (router),43112,57
 18,signoff_run18,1e680f9 (make signoff from a clean checkout with the ECO),4,84861,GDS and whole sign-off (27 checks pass; clocks failed only on its stale pending row),timing-driven,+8.3,0.0,+2.5,0,0 (router),43112,57.4
+19,eco_stop_run19,471103a (make signoff from a clean checkout; the ECO and later stages from f93c091 in the same build),4,83180,hand-off views (the machine was replaced during the sign-off command; no verdict),timing-driven,+3.5,0.0,+3.0,0,0 (router),43112,56.89
