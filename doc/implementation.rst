@@ -200,9 +200,11 @@ The last misses are repaired on the routed database, and the finish stage
 reads the ECO's database (``FINISH_FROM = eco``). The routed wires are
 extracted with the platform's rules in a session of their own, since
 extraction drops the router's patch shapes from the database that it reads,
-and the SPEF is read at both corners. Setup is then repaired by sizing and pin
-swaps alone, because rebuffering needs the global routes of a net, which a
-routed database lacks (``RSZ-0074``). Hold is repaired with buffers. Both keep
+and the SPEF is read at both corners. Setup is then repaired by sizing, pin
+swaps and threshold swaps alone, because adding or removing a buffer needs the global routes of
+its nets, which a routed database lacks (``RSZ-0074``). Run 19 stopped on a
+buffer removal there, while only buffering was skipped
+(``runs/eco_stop_run19.rst``). Hold is repaired with buffers. Both keep
 a margin of 3 ps for the nets that are drawn again. Only new and resized cells
 are legalised, the others locked. Every net on a new, resized or moved cell
 loses its wires, and so does every kept net whose M1 or M2 wires cross a new
