@@ -74,6 +74,24 @@ if {[info exists ::env(ECO_ROUTE)]} {
             dict set guides [$net getName] [join $list]
         }
     }
+    # nets of pins that a previous session found without an access point
+    # (DRT-1231) lose their wires, keep their guides and are drawn again
+    if {[info exists ::env(ECO_ACCESS_NETS)]} {
+        foreach name [split [string trim $::env(ECO_ACCESS_NETS)] \n] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "net $name of a pin without an access point is not in the database"
+            }
+            if {![dict exists $guides $name]} {
+                error "net $name of a pin without an access point has no guides to route on"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "drawn again for a pin without an access point: $name"
+        }
+    }
     clear_wired_guides $block
 
     set options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
@@ -330,8 +348,41 @@ global_connect
 check_supplies eco
 
 # detailed route, in a session of its own
+# the router can stop with DRT-1231, a pin without an access point, on a net
+# that the ECO did not touch, at the end of its first iteration. The session
+# is then started again with the nets of the pins that it named drawn again
+# too, up to ECO_ROUTE_SESSIONS sessions, and the stage fails on any other
+# error or when a session names no new net.
 write_db $build/eco.placed.odb
-exec env ECO_ROUTE=1 openroad -exit -no_init -threads $::env(THREADS) -log $build/eco.route.log [info script] >@ stdout 2>@ stderr
+set access_nets {}
+for {set session 1} {1} {incr session} {
+    set log $build/eco.route[expr {$session == 1 ? "" : $session}].log
+    if {![catch {exec env ECO_ROUTE=1 ECO_ACCESS_NETS=[join $access_nets \n] openroad -exit -no_init -threads $::env(THREADS) -log $log [info script] >@ stdout 2>@ stderr} message]} {
+        break
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set new {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "router session $session: pin $pin without an access point is not on a net of the database"
+        }
+        set name [[$iterm getNet] getName]
+        if {$name ni $access_nets && $name ni $new} {
+            lappend new $name
+        }
+    }
+    if {![llength $new]} {
+        error "router session $session failed, and named no new pin without an access point: $message"
+    }
+    if {$session >= $::env(ECO_ROUTE_SESSIONS)} {
+        error "router session $session stopped on pins without an access point, the last of $::env(ECO_ROUTE_SESSIONS) sessions"
+    }
+    puts "router session $session stopped on pins without an access point; drawn again in the next: $new"
+    lappend access_nets {*}$new
+}
 
 # parasitics of the new wires, extracted apart like those of the routed
 # database

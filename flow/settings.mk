@@ -104,6 +104,9 @@ ECO_THREADS = 8
 ECO_SETUP_MARGIN_PS = 3
 ECO_HOLD_MARGIN_PS = 3
 ECO_ROUTE_ROUNDS = 2
+# sessions of the ECO's router: a session that stops on a pin without an
+# access point (DRT-1231) is started again with that pin's net drawn again too
+ECO_ROUTE_SESSIONS = 3
 
 # finishing
 # the stage whose database is filled and extracted, eco or route (which
