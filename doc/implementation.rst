@@ -211,10 +211,17 @@ loses its wires, and so does every kept net whose M1 or M2 wires cross a new
 or moved cell, since those wires lie on the layers of the cells' pins.
 
 The detailed router then runs in a session of its own, which holds no timing
-data, on the nets that lost their wires. If markers remain after its last
-iteration, the nets in them lose their wires too, get their guides back and
-are routed again, for at most two rounds (``ECO_ROUTE_ROUNDS``), and the stage
-fails if markers are left. On run 15's database the repair made about 90
+data, on the nets that lost their wires, for 16 iterations a round
+(``ECO_ROUTE_ITERATIONS``). If markers remain after a round, the nets in them
+lose their wires too, get their guides back and are routed again, for at most
+three rounds (``ECO_ROUTE_ROUNDS``), and the stage fails if markers are left.
+A round is kept short because a marker held by a kept net, which has no
+guides, is cleared only by the next round: in run 20 the first round held 4
+such markers from iteration 5 to 31, and the wider rip-ups of the later
+iterations raised them to 261 by iteration 64. A session that stops on a pin
+without an access point (``DRT-1231``), as run 20's did on the scan enable of
+a flip-flop that the ECO did not touch, is started again with that pin's net
+drawn again too, for at most three sessions (``ECO_ROUTE_SESSIONS``). On run 15's database the repair made about 90
 changes (62 hold buffers, 22 resized cells, 6 pin swaps), the router reached
 0 markers in six iterations, and sign-off read -1.9 ps of setup slack at one
 input port path and +6.6 and +2.5 ps of hold slack at SS and FF

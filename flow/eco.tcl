@@ -94,7 +94,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
     }
     clear_wired_guides $block
 
-    set options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
+    set options [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
     detailed_route -output_drc $build/eco.drc.rpt {*}$options
     lassign [report_markers $build/eco.drc.rpt] markers nets
     for {set round 2} {$markers > 0 && $round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {

@@ -103,7 +103,13 @@ ROUTE_ITERATIONS = 64
 ECO_THREADS = 8
 ECO_SETUP_MARGIN_PS = 3
 ECO_HOLD_MARGIN_PS = 3
-ECO_ROUTE_ROUNDS = 2
+# each round of the ECO's router ends after ECO_ROUTE_ITERATIONS iterations.
+# In run 20 the first round held its fewest markers (4, on a kept net) from
+# iteration 5 to 31, and the wider rip-ups of the later iterations raised
+# them to 261 by iteration 64. A marker held by a kept net is cleared by the
+# next round, which draws that net again.
+ECO_ROUTE_ITERATIONS = 16
+ECO_ROUTE_ROUNDS = 3
 # sessions of the ECO's router: a session that stops on a pin without an
 # access point (DRT-1231) is started again with that pin's net drawn again too
 ECO_ROUTE_SESSIONS = 3
