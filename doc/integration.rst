@@ -4,7 +4,7 @@ Integration
 Gimhaero-MLD is delivered as a hardened flat block of 413.694 x 106.92 um
 for the modem top, one instance for each sidelink component carrier. This
 chapter gives what the top must provide and what it receives. Every figure is
-from the routed layout of run 18, and the run record of the hand-off views
+from the routed layout of run 21, and the run record of the hand-off views
 shows how each was obtained. Figures that rest on the SRAMs' typical timing
 view, derated by 10% each way at both corners, or on their power figure of
 3 mW are marked as estimates.
@@ -26,12 +26,12 @@ paths within one clock: 48 ps for setup and 28 ps for hold, against 28 ps and
 
 The block's constraints drive every input, the clock ports included, with a
 ``BUFx2_ASAP7_75t_R``. The ``clk`` pin drives one ``BUFx12f`` beside it and
-takes 2.49 fF at SS (2.95 fF at FF), so the drive moves the ``clk`` tree by
-14.4 ps at SS. The ``aclk`` pin takes 0.70 fF. The insertion delays below are
+takes 2.50 fF at SS (2.96 fF at FF), so the drive moves the ``clk`` tree by
+14.3 ps at SS. The ``aclk`` pin takes 0.90 fF. The insertion delays below are
 the mean arrivals at the registers of each tree, with the constraints' drive
 and from an ideal edge at the port.
 
-.. list-table:: Mean register arrival in ps (run 18)
+.. list-table:: Mean register arrival in ps (run 21)
    :header-rows: 1
 
    * - clock
@@ -40,30 +40,31 @@ and from an ideal edge at the port.
      - FF
    * - ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - 513.6
-     - 316.0
+     - 506.0
+     - 312.4
    * - ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - 528.8
-     - 308.0
+     - 533.1
+     - 309.9
    * - ``clk``
      - ideal edge
-     - 499.2
-     - 309.3
+     - 491.7
+     - 305.7
    * - ``aclk``
      - ideal edge
-     - 523.4
-     - 305.5
+     - 526.5
+     - 306.9
 
-The paths between the two clocks are closed for the constraints' drive. With
-an ideal edge at both ports the hold slack from ``clk`` to ``aclk`` is +15.8 ps
-at SS and -0.5 ps at FF, against +22.1 and +2.5 ps with the drive. The top
-must therefore drive each clock port with a ``BUFx2_ASAP7_75t_R`` or a weaker
-cell beside the pin, as the constraints assume, or time the crossings again
-flat with its own drive. A stronger driver moves the ``clk`` registers earlier
-against the ``aclk`` registers.
+The paths between the two clocks are closed for the constraints' drive and
+for an ideal edge at both ports. The hold slack from ``clk`` to ``aclk`` is
+the smallest: +35.3 ps at SS and +7.1 ps at FF with an ideal edge, against
++40.4 and +9.7 ps with the drive. A stronger driver than the constraints'
+``BUFx2_ASAP7_75t_R`` moves the ``clk`` registers earlier against the
+``aclk`` registers, so a top that drives the clock ports harder than an
+ideal edge allows, or from far away, must time the crossings again flat with
+its own drive.
 
-.. list-table:: Worst register paths between the clocks in ps (run 18)
+.. list-table:: Worst register paths between the clocks in ps (run 21)
    :header-rows: 1
 
    * - paths
@@ -74,28 +75,28 @@ against the ``aclk`` registers.
      - hold FF
    * - ``clk`` to ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - +54.5
-     - +22.1
-     - +351.3
-     - +2.5
+     - +163.1
+     - +40.4
+     - +422.9
+     - +9.7
    * - ``aclk`` to ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - +111.5
-     - +132.6
-     - +467.7
-     - +30.4
+     - +126.8
+     - +119.6
+     - +469.1
+     - +32.1
    * - ``clk`` to ``aclk``
      - ideal edge
-     - +66.2
-     - +15.8
-     - +356.5
-     - -0.5
+     - +173.7
+     - +35.3
+     - +427.7
+     - +7.1
    * - ``aclk`` to ``clk``
      - ideal edge
-     - +105.2
-     - +144.2
-     - +464.7
-     - +35.6
+     - +121.7
+     - +130.2
+     - +466.5
+     - +36.9
 
 Resets
 ------
@@ -188,12 +189,12 @@ The block's own port slack at the worst port of each interface, with the
 SPEF and one corner a session, is given below with the slack that the top
 reads from the Liberty views for the same budgets, its registers clocked at
 the block's mean register arrival. At SS the views read the inputs up to
-94 ps better for setup, the outputs up to 17 ps worse for setup, and every
-port up to 266 ps better for hold, mainly because the block counts each
+88 ps better for setup, the outputs up to 13 ps worse for setup, and every
+port up to 238 ps better for hold, mainly because the block counts each
 budget from the derated arrival of the register nearest the mean rather than
 from the mean itself. The block's figures are the ones to meet.
 
-.. list-table:: Worst port slack in ps, setup / hold (run 18)
+.. list-table:: Worst port slack in ps, setup / hold (run 21)
    :header-rows: 1
 
    * - interface
@@ -202,35 +203,35 @@ from the mean itself. The block's figures are the ones to meet.
      - block FF
      - views FF
    * - element inputs
-     - 59.4 / 51.0
-     - 144.0 / 118.5
-     - 246.3 / 14.1
-     - 294.2 / 52.4
+     - 36.8 / 56.4
+     - 116.5 / 116.7
+     - 227.5 / 11.7
+     - 274.7 / 50.5
    * - ``elem_ready``
-     - 66.6 / 274.0
-     - 64.4 / 412.5
-     - 213.3 / 144.5
-     - 215.4 / 263.6
+     - 156.2 / 222.3
+     - 154.8 / 296.5
+     - 301.8 / 128.4
+     - 300.6 / 166.5
    * - ``llr_ready``
-     - 8.7 / 53.9
-     - 95.8 / 119.7
-     - 162.8 / 12.6
-     - 212.3 / 53.9
+     - 12.8 / 74.2
+     - 93.9 / 139.1
+     - 162.9 / 26.8
+     - 210.5 / 68.2
    * - LLR outputs
-     - 93.6 / 84.7
-     - 87.6 / 110.4
-     - 231.0 / 42.0
-     - 230.7 / 56.4
+     - 107.4 / 79.6
+     - 105.0 / 108.3
+     - 232.3 / 40.2
+     - 232.3 / 54.6
    * - register inputs
-     - 477.7 / 56.7
-     - 565.4 / 115.6
-     - 775.7 / 15.3
-     - 824.0 / 51.5
+     - 478.5 / 51.8
+     - 566.7 / 115.3
+     - 764.1 / 13.9
+     - 813.3 / 49.2
    * - register outputs and ``irq``
-     - 655.2 / 99.3
-     - 660.7 / 126.7
-     - 887.4 / 46.8
-     - 889.9 / 60.5
+     - 704.1 / 96.7
+     - 708.5 / 123.9
+     - 903.0 / 46.1
+     - 905.0 / 59.7
 
 Power
 -----
@@ -253,7 +254,7 @@ array of about 50 um pitch, with the two rails one strap apart.
      - 30.68 + 43.2 k, k = 0 to 8
      - 26.50 and 79.40
 
-.. list-table:: Static drop from the feed points at TT (run 18, estimates)
+.. list-table:: Static drop from the feed points at TT (run 21, estimates)
    :header-rows: 1
 
    * - rail
@@ -261,17 +262,17 @@ array of about 50 um pitch, with the two rails one strap apart.
      - at
      - left of the 3% for the top
    * - ``VDD``
-     - 2.38% (16.7 mV)
-     - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 65.61)
-     - 0.62% (4.3 mV)
+     - 2.50% (17.5 mV)
+     - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 68.85)
+     - 0.50% (3.5 mV)
    * - ``VSS``
-     - 1.76% (12.3 mV)
-     - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 65.88)
-     - 1.24% (8.7 mV)
+     - 1.75% (12.2 mV)
+     - ``clkbuf_1_1_0_clock_tap0_out`` (153.41, 49.68)
+     - 1.25% (8.8 mV)
 
 The drop of the top's grid and bumps up to the feed points is not included.
-Sign-off gives the block 81.2 mW at TT on the bench's sustained workload (run
-``test=workload``). Of this, 33.3 mW is the standard cells (10.2 mW of them
+Sign-off gives the block 80.9 mW at TT on the bench's sustained workload (run
+``test=workload``). Of this, 33.0 mW is the standard cells (10.1 mW of them
 in the clock trees) and 47.9 mW the
 eight SRAMs, which are counted twice: 23.9 mW from the platform's fakeram
 Liberty at the bench's activity and 24.0 mW from the 3 mW each of the sign-off
@@ -288,7 +289,7 @@ The block has 16 scan chains, shifted at 100 MHz with both clocks in phase
 (``shift`` mode, 10 ns). ``SDFHx1`` has only ``QN``, so every link of a chain
 inverts.
 
-.. list-table:: Scan chains (run 18)
+.. list-table:: Scan chains (run 21)
    :header-rows: 1
 
    * - chains
@@ -297,17 +298,17 @@ inverts.
      - registers
    * - 0 to 14
      - ``clk``
-     - 734 or 735
+     - 720 or 721
      - the core, in 15 horizontal bands
    * - 15
      - ``aclk``
-     - 241
+     - 239
      - the bus interface
 
 ``scan_en`` selects the scan input of every scan flop and opens every clock
 gate. Each mode holds it by case analysis (0 in ``func``, 1 in ``shift``), so
 no transition of ``scan_en`` is timed, and the top must change it only while
-both clocks are stopped. Its pin takes 8.3 fF at SS.
+both clocks are stopped. Its pin takes 13.2 fF at SS.
 
 Hand-off views
 --------------
@@ -340,8 +341,8 @@ Hand-off views
      - mean register arrival of each clock and the worst paths between the clocks, with an ideal edge and with the constraints' drive at the clock ports
 
 The Liberty models take the clock tree as a path from the clock pin, with a
-minimum and maximum of 458.0 and 594.5 ps for ``clk`` at SS (277.8 and
-355.9 ps at FF), from an ideal edge. With ideal clocks OpenSTA takes these
+minimum and maximum of 452.0 and 558.6 ps for a rising edge of ``clk`` at
+SS (282.0 and 351.9 ps at FF), from an ideal edge. With ideal clocks OpenSTA takes these
 paths off the model's arcs. Setup and hold constraints are scalars taken at
 an ideal input edge.
 
@@ -352,7 +353,7 @@ What was run
    :header-rows: 1
 
    * - figures
-     - source (run 18)
+     - source (run 21)
    * - insertion delays, crossing slack
      - ``make handoff`` (``flow/views.tcl``), with the SPEF, one corner a session
    * - the block's port slack
@@ -368,7 +369,7 @@ What was run
 
 In run 15 no worst path behind a timing figure of this chapter started or
 ended at an SRAM, so none rested on the SRAMs' derated typical view. The
-endpoints of run 18's worst paths were not read again. Not run:
+endpoints of the worst paths of runs 18 and 21 were not read again. Not run:
 timing of a top with both netlists and the SPEF (flat), routing of a top with
 the LEF, extraction with separate SS and FF rules, a timing model of
 ``shift``, dynamic IR drop, and power at SS and FF. The LEF carries no

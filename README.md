@@ -6,60 +6,69 @@ FFT, estimates the 2x2 channel from the DMRS, triangularises it in both column
 orders and enumerates every point of one layer in each candidate lane while it
 slices the other layer exactly, so the max-log LLRs of both layers of 64-QAM or
 256-QAM are exact. The block is a flat ASAP7 design with eight SRAM macros,
-built for 1.0625 GHz at the SS corner. It is not signed off. The sign-off
-command passes run 18's database (SIGNOFF PASS when run again with a stale
-pending row removed), but in that run one of the project's own checks (the
-starting utilisation) misses its target.
+built for 1.0625 GHz at the SS corner. The
+sign-off command passes run 21's database (SIGNOFF PASS, 28 checks), made by
+`make signoff` from a clean checkout of 42f0abe, but one of the project's
+own checks misses its target there: the clk register skew is 97.5 ps at SS
+against 80 ps. The block is therefore not signed off, and release 1.0 is not
+made.
 
-![routed layout](runs/route_run18.png)
+![routed layout](runs/route_run21.png)
 
-The picture is the routed four-lane block of run 18 (macros, standard cells
+The picture is the routed four-lane block of run 21 (macros, standard cells
 and signal wires, without the power grid).
 
 ## Targets and results
 
-Every figure below is from run 18, `make signoff SIGNOFF_FLAGS=--record` from
-a clean checkout of 1e680f9 with an empty build folder, unless the row says
-otherwise (`runs/signoff_run18.rst`). `runs/signoff.csv` is the record that
-this run's `signoff run --record` wrote.
+Every figure below is from run 21 (`runs/signoff_run21.rst`), `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 42f0abe with an empty build
+folder, unless the row says otherwise. `runs/signoff.csv` is the record that
+this run's `signoff run --record` wrote. The make process was stopped once
+during detailed routing, while the router ran on to its end, and `make
+signoff` was started again in the same build folder with nothing changed;
+it went on from the ECO. The flow of this revision differs from 42f0abe's in
+the ECO router's rounds alone (fb3087c: 16 iterations a round, three
+rounds); run 21's ECO router reached 0 markers in its first round after six
+iterations, where a round of 16 ends too.
 
-| target | specification | measured in run 18 | check |
+| target | specification | measured in run 21 | check |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; `clocks` passes every item but fails on its pending row, which the run made stale. Run again on the same database from 502d6e5 with the row removed: SIGNOFF PASS, 29 checks pass | sign-off |
-| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +8.3 ps at SS, +110.4 ps at TT, +162.8 ps at FF | sign-off `slack` |
-| hold at SS and FF | hold slack of 0 or more | +16.2 ps at SS, +2.5 ps at FF | sign-off `slack` |
-| scan shift at 100 MHz | setup and hold of 0 or more | +4,675.7 ps of setup, +2.5 ps of hold at FF | sign-off `slack` |
-| clock skew | at most 80 ps | clk registers 60.6 ps at SS, 49.0 ps at FF; aclk 41.0 ps | `make check-layout` |
-| port register skew | within 47.1 ps of the mean port arrival | 23.5 ps (clk), 33.9 ps (aclk) at SS | sign-off `clocks` |
-| clock-pin slew at TT | at most 60 ps | 49.3 ps, 0 of 11,328 pins over (94.7 ps and 20 pins in run 16) | sign-off `clocks` |
-| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 289.4 ps at SS | sign-off `electrical` |
-| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.38% (16.7 mV) on VDD, 1.76% on VSS (3.10% on VDD in run 16) | sign-off `ir` |
-| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes, and pass | sign-off `drc`, `lvs` |
-| RTL against the final netlist | equivalent | pass: 11,460 of 11,571 register next states and all 1,364 SRAM inputs proved; 111 of 35,770 compare points rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
-| operand fanout after cloning | at most 24 loads | 24 at most | `make check-layout` |
-| scan shift through every chain | no wrong or unknown bit | 16 chains of 734 or 735 and 241 flops, 0 wrong or unknown bits in 1,247 shift cycles | `make scan-shift` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults and record not applicable) | sign-off |
+| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +3.8 ps at SS, +113.1 ps at TT, +162.9 ps at FF | sign-off `slack` |
+| hold at SS and FF | hold slack of 0 or more | +8.6 ps at SS, +3.4 ps at FF | sign-off `slack` |
+| scan shift at 100 MHz | setup and hold of 0 or more | +4,674.8 ps of setup, +3.4 ps of hold at FF | sign-off `slack` |
+| clock skew | at most 80 ps | clk registers 97.5 ps at SS (over; run 18: 60.6 ps), 65.5 ps at FF; aclk 5.3 ps | `make check-layout` (fails) |
+| port register skew | within 47.1 ps of the mean port arrival | 24.4 ps (clk), 1.9 ps (aclk) at SS | sign-off `clocks` |
+| clock-pin slew at TT | at most 60 ps | 36.1 ps, 0 of 11,106 pins over | sign-off `clocks` |
+| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 298.1 ps at SS | sign-off `electrical` |
+| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.50% (17.5 mV) on VDD, 1.75% on VSS | sign-off `ir` |
+| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes (66,983 markers in 18 stock rules), and pass | sign-off `drc`, `lvs` |
+| RTL against the final netlist | equivalent | pass: 11,280 of 11,393 register next states and all 1,364 SRAM inputs proved; 113 of 35,240 compare points rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
+| operand fanout after cloning | at most 24 loads | 24 at most (840 registers, 64 clones) | `make check-layout` |
+| scan shift through every chain | no wrong or unknown bit | 16 chains of 720 or 721 and 239 flops, 0 wrong or unknown bits in 1,233 shift cycles | `make scan-shift` |
 | four-state reset | no control output unknown after reset | none unknown from cycle 6 on the final and the synthesized netlist | `make reset-x` |
 | 256-QAM element rate | at most 183 cycles an element | 128 cycles | bench `test=workload` |
 | lane latency | at most 10 cycles, equal to the model | 9 cycles, equal | lane unit test |
-| lane slack by stage | reported for the hand-off | every stage positive, stage 1 lowest at +8.3 ps at SS | `make handoff` |
-| size | 82,000 cells, corrected from a first estimate of about 49,000 | 84,861 cells after synthesis with every RTL register kept | sign-off `size` |
+| lane slack by stage | reported for the hand-off | every stage positive, stage 4 lowest at +3.8 ps at SS | `make handoff` |
+| size | 82,000 cells, corrected from a first estimate of about 49,000 | 83,172 cells after synthesis | sign-off `size` |
 | die area | at most 44,233 um2, never grows | 44,232 um2 (413.69 x 106.92 um), fixed since RTL freeze | sign-off `goals` |
-| SLVT share | at most 32% of cells | 14.4% routed | `make check-layout` |
-| starting utilisation | 54% | 55.31% at the floorplan, over the own check's 1 point; 57.40% routed | `make check-layout` (fails) |
-| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 538,323 um of wire | sign-off `routing` |
-| power at the workload, TT | reported | 81.2 mW, of which 47.9 mW the SRAMs, counted twice (about 57 mW with each SRAM once at 3 mW), clock trees 10.2 mW | sign-off `power` |
+| SLVT share | at most 32% of cells | 13.2% routed | `make check-layout` |
+| starting utilisation | 54% | 54.69% at the floorplan, within the own check's 1 point; 56.90% routed | `make check-layout` |
+| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 547,950 um of wire | sign-off `routing` |
+| power at the workload, TT | reported | 80.9 mW, of which 47.9 mW the SRAMs, counted twice (about 57 mW with each SRAM once at 3 mW), clock trees 10.1 mW | sign-off `power` |
 | testbench | every LLR and beat cycle equal to the model | 16 of 16 items pass | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% of both | sign-off `coverage` |
 | mutants | 85% in all, 70% in control logic | 30 of 30, 18 of 20 | sign-off `mutants` |
 
-Run 18 is the first `make signoff` from a clean checkout with the ECO in the
-default flow. Against run 16: each constant load now has a tie cell of its
-own (run 17's lane zone tie drove 167 loads at 6.67 ns), each clock leaf
-that a macro cuts or that spans over 60 um has a buffer of its own (the
-routed clock slew fell from 94.7 to 49.3 ps), and M8 has half the pitch (the
-drop on VDD fell from 3.10% to 2.38%). The ECO added 37 hold buffers and
-resized or swapped 5 cells, and its route converged in one round
-(`runs/clean_run17.rst`, `runs/ir_grid_run17.rst`).
+Run 21 is the first whole run of the DMRS generator that registers n_id
+alone, with synthesis that turns constant register bits into constants
+(54.69% at the floorplan, against 55.31% in run 18), and of the ECO stage
+that keeps buffers in place in its setup repair and starts its router again
+when it stops on a pin without an access point. Run 19 stopped in the ECO on
+a buffer removal (RSZ-0074) and was lost with its machine before its
+verdict (`runs/eco_stop_run19.rst`). Run 20 stopped in the ECO on a pin
+without an access point (DRT-1231), and once started again its router left
+4 end-of-line markers on M4 (`runs/eco_route_run20.rst`).
 
 ## RTL freeze
 
@@ -73,9 +82,9 @@ take 10,947 um2 (11,742 um2 after scan replacement) and the eight macros
 rule (the larger of 94 um and the height for an aspect ratio of 4, in whole
 rows, plus up to seven rows to put the bank on the macro pin grid), the core
 is 411.53 x 104.76 um (43,112 um2, aspect ratio 3.93) and the die
-413.69 x 106.92 um. The outline is now fixed (`CORE_SIZE`). Synthesis that
-kept every RTL register with its constant bits filled it to 55.3% at the
-floorplan in run 18; synthesis at 471103a fills it to 54.69%.
+413.69 x 106.92 um. The outline is now fixed (`CORE_SIZE`). Synthesis at
+471103a gives 11,876.8 um2 of standard cells after scan replacement and
+fills the core to 54.69% at the floorplan with the taps (55.31% in run 18).
 
 ## What is closed and what is open
 
@@ -84,27 +93,29 @@ bit-exact and cycle-exact model, the full RTL at `LANES = 4`, the top-level
 testbench with twelve runs against the model at full line and branch
 coverage, the unit testbenches, the constraints for both modes, the flow from
 synthesis to GDS with the ECO, the hand-off views and their check as the top
-would read them, and the project's own checks. Every item of the sign-off
-command passed in run 18. The planned size is 82,000 cells, corrected from a
-first estimate of about 49,000 after synthesis at four lanes. Three lanes
-would give 76,969 cells but hold `elem_ready` low for 1.53 symbols in every
-slot after the first at the carrier's rate with DMRS in symbols 3 and 10
-(`runs/synthesis_lanes.rst`).
+would read them (`runs/handoff_run21.rst`), and the project's own checks.
+The planned size is 82,000 cells, corrected from a first estimate of about
+49,000 after synthesis at four lanes. Three lanes would give 76,969 cells but
+hold `elem_ready` low for 1.53 symbols in every slot after the first at the
+carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
-Open, each listed in `signoff/pending` with its figure:
+Open:
 
-- The block is not signed off. Run 18's verdict was SIGNOFF FAIL because the
-  pending row for `clocks`, written when the clock-pin slew failed, had
-  nothing left to hold. The row is removed, and the command run again on run
-  18's database gave SIGNOFF PASS, but no single `make signoff` has yet given
-  SIGNOFF PASS with every own check passing.
-- The starting utilisation is 55.31% at the floorplan in run 18 against 54%
-  within 1 point in `scripts/check_utilisation.py`. Synthesis at 471103a
-  turns constant register bits into constants and fills the floorplan to
-  54.69%, but no whole `make signoff` has built that commit yet. The
-  floorplan check (`scripts/check_floorplan.py`), which allowed 1.5 points,
-  now allows 1 point like the utilisation check.
-- Release 1.0 is not made.
+- The clk register skew of run 21 is 97.5 ps at SS against the
+  specification's 80 ps (`make check-layout`, 60.6 ps in run 18), listed in
+  `signoff/pending`. The latest register, `u_qr_unit/h_held[69]` at
+  603.0 ps, is clocked behind the QR unit's input clock gate and three
+  buffer levels of its own tree; the earliest, `u_front_end/channel_rdata1[66]`,
+  at 505.5 ps. Why that subtree came out later than in run 18 was not found.
+- Release 1.0 is not made: `signoff run --release` was not run, and an open
+  item fails it.
+- Global routing with its repair does not repeat: runs 20 and 21 built the
+  same clock-tree database on the same machine and thread counts, and the
+  repair ended at +6.4 and +1.0 ps of setup after legalisation, so the
+  later figures of two runs of one commit differ. The cause was not found.
+- The ECO's router left 4 end-of-line markers on M4 on run 20's database,
+  which three rounds of drawing the two nets again did not clear
+  (`runs/eco_route_run20.rst`).
 - 64-QAM runs at 94 cycles an element, set by the QR unit, instead of the
   lanes' 32 (specification, section Clocks and throughput).
 
