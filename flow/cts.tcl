@@ -27,23 +27,6 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# a buffer of the clock tree between a net and the loads given
-proc clock_buffer {master name net loads x y} {
-    global block
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
 # clock trunk
 # the clk port drives a root buffer beside its pin, and a spine of buffers
 # runs east from it at the core's mid-height, or just south of the memory
@@ -77,17 +60,6 @@ proc free_point {x y} {
         }
     }
     return [list [expr {int($x)}] [expr {int($y)}]]
-}
-
-proc centre {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-    }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 set clock_port [[$block findBTerm clk] getNet]
@@ -212,16 +184,6 @@ proc driver_location {net} {
         return [list $x $y]
     }
     return {0 0}
-}
-
-# the driver of a net, or an empty string for a port
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
 }
 
 # clock leaves split at the macros
@@ -466,17 +428,8 @@ proc branch_of {net} {
 proc branch_arrivals {} {
     global branches_by_net
     set branches_by_net [dict create]
-    set leaves [dict create]
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} {
-            continue
-        }
-        dict lappend leaves [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
-    }
     set latest [dict create]
-    dict for {name values} $leaves {
+    dict for {name values} [clock_register_leaves] {
         set branch [branch_of [[ord::get_db_block] findNet $name]]
         if {$branch eq ""} {
             continue
@@ -544,18 +497,10 @@ puts "branch delay buffers: $delayed"
 # leaf get delay buffers ahead of their registers, until they are within it.
 # The SRAMs keep the arrival of the leaf beside them.
 proc clock_leaves {} {
-    set leaves [dict create]
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} {
-            continue
-        }
-        dict lappend leaves [$iterm getNet] [get_property $pin arrival_max_rise]
-    }
+    set block [ord::get_db_block]
     set means [dict create]
-    dict for {net arrivals} $leaves {
-        dict set means $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict for {name arrivals} [clock_register_leaves] {
+        dict set means [$block findNet $name] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
     return $means
 }
@@ -674,17 +619,7 @@ proc delay_bus_clock {count} {
     for {set index 0} {$index < $count} {incr index} {
         set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         lassign [driver_location $root] x y
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BUS_CLOCK_DELAY_BUFFER)] aclk_delay$added]
-        set net [odb::dbNet_create $block aclk_delayed$added]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $root
-        [$buffer findITerm Y] connect $net
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        clock_buffer $::env(BUS_CLOCK_DELAY_BUFFER) aclk_delay$added $root $loads $x $y
         incr added
     }
     estimate_parasitics -placement

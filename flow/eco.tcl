@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] edit.tcl]
 
 # the nets named in a router report, with the markers counted by type and
 # layer
@@ -158,6 +159,187 @@ proc read_parasitics {spef} {
 puts "before the ECO:"
 read_parasitics $build/eco.before.spef
 
+# clock leaves on the extracted wires
+# the tree is balanced on the placement estimate, and routing moves its
+# branches apart. In run 21 the registers behind the QR unit's input clock
+# gate came 22 to 37 ps later than on that estimate, since the upper nets of
+# their tree were drawn round by the core's south edge (60.6 um of wire for a
+# span of 20 um) and routed wire is slower than the estimate there, while
+# most other branches came 10 to 20 ps earlier. The clk register skew grew
+# from 43.6 ps after the tree to 97.5 ps at sign-off. Here the leaves are
+# brought into a window of ECO_CLOCK_WINDOW_PS by their extracted arrivals at
+# the slow corner: a leaf whose latest register lies above the window loses
+# delay buffers that the tree's leaf balancing put ahead of its registers,
+# and a leaf whose earliest register lies below it gains delay buffers of
+# CLOCK_DELAY_BUFFER. The window stands where the fewest buffers change. A
+# leaf whose delay buffer also feeds an SRAM's clock buffer keeps it, so that
+# the SRAM stays clocked with its registers.
+
+# the arrival at a pin of the database, at the slow corner
+proc iterm_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no timing pin $name"
+    }
+    get_property $pin arrival_max_rise
+}
+
+# the leaf delay buffer that drives a leaf, or an empty string where the
+# driver is none or also feeds an SRAM's clock buffer from its input
+proc removable_delay {net} {
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![string match clock_delay* [$driver getName]] || ![is_buffer $driver]} {
+        return ""
+    }
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[string match sram_clock* [[$iterm getInst] getName]]} {
+            return ""
+        }
+    }
+    return $driver
+}
+
+# the delay buffers of a chain that ends on a leaf, from the leaf upwards,
+# with the delay of each (input to the leaf's registers)
+proc leaf_delay_chain {net} {
+    set chain {}
+    while {[set driver [removable_delay $net]] ne ""} {
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# the plan for a window from low to low + window: for each leaf the
+# buffers removed (a count, since a chain loses its last buffers first)
+# or added, and the leaves that cannot be brought in
+proc clock_window_plan {leaves low window step} {
+    set high [expr {$low + $window}]
+    set changes [dict create]
+    set cost 0
+    set missed {}
+    dict for {name entry} $leaves {
+        lassign $entry early late savings
+        if {$late > $high} {
+            set count 0
+            foreach saving $savings {
+                incr count
+                if {$late - $saving <= $high} {
+                    break
+                }
+            }
+            if {!$count || $late - [lindex $savings [expr {$count - 1}]] > $high
+                || $early - [lindex $savings [expr {$count - 1}]] < $low - $step / 2.0} {
+                lappend missed $name
+                continue
+            }
+            dict set changes $name [expr {-$count}]
+            incr cost $count
+        } elseif {$early < $low} {
+            set count [expr {int(ceil(($low - $early) / $step))}]
+            if {$late + $count * $step > $high + $step / 2.0} {
+                lappend missed $name
+                continue
+            }
+            dict set changes $name $count
+            incr cost $count
+        }
+    }
+    list $missed $cost $changes
+}
+
+proc balance_clock_leaves {window step} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    dict for {name arrivals} [clock_register_leaves] {
+        foreach arrival $arrivals {
+            if {abs($arrival) > 1e6} {
+                error "a clk register on $name has no arrival"
+            }
+        }
+        set net [$block findNet $name]
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late [tcl::mathfunc::max {*}$arrivals]
+        # removing the buffers of a chain down from one saves the delay from
+        # that one's input to the leaf's latest register, less about 5 ps,
+        # since the driver above then takes the leaf's load
+        set savings {}
+        foreach driver [leaf_delay_chain $net] {
+            lappend savings [expr {$late - [iterm_arrival [$driver findITerm A]] - 5.0}]
+        }
+        dict set leaves $name [list $early $late $savings]
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $leaves] {lindex $entry 0}]]
+    set latest [tcl::mathfunc::max {*}[lmap entry [dict values $leaves] {lindex $entry 1}]]
+    puts [format "clk leaves: %d, registers at %.1f to %.1f ps, skew %.1f ps" [dict size $leaves] $earliest $latest [expr {$latest - $earliest}]]
+    if {$latest - $earliest <= $window} {
+        puts "clk leaves within the window of $window ps: none changed"
+        return
+    }
+
+    set best {}
+    foreach low [lsort -real -unique [concat \
+        [lmap entry [dict values $leaves] {lindex $entry 0}] \
+        [lmap entry [dict values $leaves] {expr {[lindex $entry 1] - $window}}]]] {
+        if {$low < $earliest || $low + $window > $latest} {
+            continue
+        }
+        lassign [clock_window_plan $leaves $low $window $step] missed cost changes
+        if {$best eq "" || [llength $missed] < [llength [lindex $best 0]]
+            || ([llength $missed] == [llength [lindex $best 0]] && $cost < [lindex $best 1])} {
+            set best [list $missed $cost $changes $low]
+        }
+    }
+    lassign $best missed cost changes low
+    puts [format "clk window %.1f to %.1f ps: %d buffers to change on %d leaves, %d leaves left outside" \
+        $low [expr {$low + $window}] $cost [dict size $changes] [llength $missed]]
+    foreach name $missed {
+        lassign [dict get $leaves $name] early late
+        puts [format "  %s left at %.1f to %.1f ps" $name $early $late]
+    }
+
+    set removed 0
+    set added 0
+    dict for {name count} $changes {
+        set net [$block findNet $name]
+        lassign [dict get $leaves $name] early late
+        if {$count < 0} {
+            for {set index 0} {$index < -$count} {incr index} {
+                set driver [removable_delay $net]
+                set input [[$driver findITerm A] getNet]
+                set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+                puts "  [$driver getName] removed ahead of [llength $loads] loads of $name, [format {%.1f to %.1f} $early $late] ps"
+                foreach iterm $loads {
+                    $iterm disconnect
+                }
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                foreach iterm $loads {
+                    $iterm connect $input
+                }
+                set net $input
+                incr removed
+            }
+        } else {
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && ![is_buffer $inst] && ![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+                    lappend sinks $iterm
+                }
+            }
+            lassign [centre $sinks] x y
+            for {set index 0} {$index < $count} {incr index} {
+                set net [clock_buffer $::env(CLOCK_DELAY_BUFFER) eco_clock_delay$added $net $sinks $x $y]
+                incr added
+            }
+            puts "  $name: $count delay buffers ahead of [llength $sinks] registers, [format {%.1f to %.1f} $early $late] ps"
+        }
+    }
+    puts "clk leaf delay buffers removed: $removed, added: $added"
+}
+
 # every cell as it stands, with the net on each pin
 proc cell_state {inst} {
     set nets [lmap iterm [$inst getITerms] {
@@ -177,6 +359,7 @@ foreach inst [$block getInsts] {
 # of its nets, which a routed database lacks (RSZ-0074). The margins cover the
 # nets that are drawn again, whose new wires the repair cannot see.
 global_route -start_incremental
+balance_clock_leaves $::env(ECO_CLOCK_WINDOW_PS) $::env(ECO_CLOCK_STEP_PS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_passes 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -197,11 +380,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 puts "hold endpoints mended by hand: $mended"
 set_case_analysis 0 [get_ports scan_en]
 
-# the L, R and SL flavours of a cell have the same footprint and pins, so a
-# threshold swap keeps its wires
-proc footprint {master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
-}
+# the L, R and SL flavours of a cell have the same footprint and pins
+# (footprint), so a threshold swap keeps its wires
 
 # legalisation moves only new and resized cells. The others are locked, since
 # every cell that moves takes the wires of all its nets with it.
@@ -394,3 +574,7 @@ exec openroad -exit -no_init -threads $::env(THREADS) << "
 " >@ stdout 2>@ stderr
 puts "after the ECO:"
 read_parasitics $build/eco.spef
+set leaves [clock_register_leaves]
+set arrivals [concat {*}[dict values $leaves]]
+puts [format "clk registers after the ECO: %.1f to %.1f ps, skew %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]

@@ -61,3 +61,57 @@ proc legalise_changed {before} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# a buffer of the clock tree between a net and the loads given
+proc clock_buffer {master name net loads x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# the driver of a net, or an empty string for a port
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# the mean location of the cells of some pins
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# the arrivals at the clk registers by leaf net name, at the rising edge,
+# without the SRAMs and the clock gates
+proc clock_register_leaves {} {
+    set leaves [dict create]
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        dict lappend leaves [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+    }
+    return $leaves
+}

@@ -103,6 +103,13 @@ ROUTE_ITERATIONS = 64
 ECO_THREADS = 8
 ECO_SETUP_MARGIN_PS = 3
 ECO_HOLD_MARGIN_PS = 3
+# the clk leaves are brought into a window of ECO_CLOCK_WINDOW_PS by their
+# extracted arrivals at the slow corner, against the limit of 80 ps on the
+# register skew, which leaves 20 ps for the nets drawn again. A delay buffer
+# of CLOCK_DELAY_BUFFER ahead of a leaf's registers adds about
+# ECO_CLOCK_STEP_PS (24.4 ps a buffer in the leaf balancing of run 21).
+ECO_CLOCK_WINDOW_PS = 60
+ECO_CLOCK_STEP_PS = 25
 # each round of the ECO's router ends after ECO_ROUTE_ITERATIONS iterations.
 # In run 20 the first round held its fewest markers (4, on a kept net) from
 # iteration 5 to 31, and the wider rip-ups of the later iterations raised
