@@ -210,6 +210,22 @@ are legalised, the others locked. Every net on a new, resized or moved cell
 loses its wires, and so does every kept net whose M1 or M2 wires cross a new
 or moved cell, since those wires lie on the layers of the cells' pins.
 
+Before the repair, the ``clk`` leaves are balanced again on the extracted
+wires. The tree stage balances its branches on an estimate of their wires,
+and routing moves them apart: in run 21 the registers behind the QR unit's
+input clock gate came 22 ps later on average than on the estimate, since
+upper nets of that gate's tree were drawn round by the core's south edge,
+and most other branches came 10 to 20 ps earlier, so that the register skew
+grew from 43.6 ps after the tree to 97.5 ps (``runs/clock_skew_run21.rst``).
+The ECO brings every leaf into a window of 60 ps (``ECO_CLOCK_WINDOW_PS``) by
+its arrivals at the slow corner: a leaf above the window loses delay buffers
+that the tree's leaf balancing put ahead of its registers, and a leaf below
+it gets ``BUFx8`` delay buffers of about 25 ps each (``ECO_CLOCK_STEP_PS``).
+A delay buffer that also feeds an SRAM's clock buffer stays. The window
+stands where the fewest buffers change, and the 20 ps left of the limit of
+80 ps cover the nets that are drawn again. On run 21's routed database this
+removed 13 buffers and added 6, and the ECO's report then read 62.9 ps.
+
 The detailed router then runs in a session of its own, which holds no timing
 data, on the nets that lost their wires, for 16 iterations a round
 (``ECO_ROUTE_ITERATIONS``). If markers remain after a round, the nets in them
