@@ -224,7 +224,9 @@ it gets ``BUFx8`` delay buffers of about 25 ps each (``ECO_CLOCK_STEP_PS``).
 A delay buffer that also feeds an SRAM's clock buffer stays. The window
 stands where the fewest buffers change, and the 20 ps left of the limit of
 80 ps cover the nets that are drawn again. On run 21's routed database this
-removed 13 buffers and added 6, and the ECO's report then read 62.9 ps.
+removed 13 buffers and added 6, and the ECO's report then read 62.9 ps. In
+run 22 it removed 17 and added 16, and the skew went from 100.2 ps before
+the ECO to 60.0 ps at sign-off (``runs/signoff_run22.rst``).
 
 The detailed router then runs in a session of its own, which holds no timing
 data, on the nets that lost their wires, for 16 iterations a round

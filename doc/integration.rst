@@ -4,7 +4,7 @@ Integration
 Gimhaero-MLD is delivered as a hardened flat block of 413.694 x 106.92 um
 for the modem top, one instance for each sidelink component carrier. This
 chapter gives what the top must provide and what it receives. Every figure is
-from the routed layout of run 21, and the run record of the hand-off views
+from the routed layout of run 22, and the run record of the hand-off views
 shows how each was obtained. Figures that rest on the SRAMs' typical timing
 view, derated by 10% each way at both corners, or on their power figure of
 3 mW are marked as estimates.
@@ -27,11 +27,11 @@ paths within one clock: 48 ps for setup and 28 ps for hold, against 28 ps and
 The block's constraints drive every input, the clock ports included, with a
 ``BUFx2_ASAP7_75t_R``. The ``clk`` pin drives one ``BUFx12f`` beside it and
 takes 2.50 fF at SS (2.96 fF at FF), so the drive moves the ``clk`` tree by
-14.3 ps at SS. The ``aclk`` pin takes 0.90 fF. The insertion delays below are
+14.4 ps at SS. The ``aclk`` pin takes 0.90 fF. The insertion delays below are
 the mean arrivals at the registers of each tree, with the constraints' drive
 and from an ideal edge at the port.
 
-.. list-table:: Mean register arrival in ps (run 21)
+.. list-table:: Mean register arrival in ps (run 22)
    :header-rows: 1
 
    * - clock
@@ -40,31 +40,31 @@ and from an ideal edge at the port.
      - FF
    * - ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - 506.0
-     - 312.4
+     - 508.9
+     - 315.1
    * - ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - 533.1
-     - 309.9
+     - 532.0
+     - 309.3
    * - ``clk``
      - ideal edge
-     - 491.7
-     - 305.7
+     - 494.5
+     - 308.4
    * - ``aclk``
      - ideal edge
-     - 526.5
-     - 306.9
+     - 525.4
+     - 306.3
 
 The paths between the two clocks are closed for the constraints' drive and
 for an ideal edge at both ports. The hold slack from ``clk`` to ``aclk`` is
-the smallest: +35.3 ps at SS and +7.1 ps at FF with an ideal edge, against
-+40.4 and +9.7 ps with the drive. A stronger driver than the constraints'
+the smallest: +34.4 ps at SS and +7.4 ps at FF with an ideal edge, against
++39.5 and +9.9 ps with the drive. A stronger driver than the constraints'
 ``BUFx2_ASAP7_75t_R`` moves the ``clk`` registers earlier against the
 ``aclk`` registers, so a top that drives the clock ports harder than an
 ideal edge allows, or from far away, must time the crossings again flat with
 its own drive.
 
-.. list-table:: Worst register paths between the clocks in ps (run 21)
+.. list-table:: Worst register paths between the clocks in ps (run 22)
    :header-rows: 1
 
    * - paths
@@ -75,28 +75,28 @@ its own drive.
      - hold FF
    * - ``clk`` to ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - +163.1
-     - +40.4
-     - +422.9
-     - +9.7
+     - +156.0
+     - +39.5
+     - +416.4
+     - +9.9
    * - ``aclk`` to ``clk``
      - ``BUFx2_ASAP7_75t_R``
      - +126.8
-     - +119.6
-     - +469.1
-     - +32.1
+     - +112.3
+     - +475.9
+     - +21.5
    * - ``clk`` to ``aclk``
      - ideal edge
-     - +173.7
-     - +35.3
-     - +427.7
-     - +7.1
+     - +166.6
+     - +34.4
+     - +421.2
+     - +7.4
    * - ``aclk`` to ``clk``
      - ideal edge
      - +121.7
-     - +130.2
-     - +466.5
-     - +36.9
+     - +122.9
+     - +473.3
+     - +26.3
 
 Resets
 ------
@@ -189,12 +189,12 @@ The block's own port slack at the worst port of each interface, with the
 SPEF and one corner a session, is given below with the slack that the top
 reads from the Liberty views for the same budgets, its registers clocked at
 the block's mean register arrival. At SS the views read the inputs up to
-88 ps better for setup, the outputs up to 13 ps worse for setup, and every
-port up to 238 ps better for hold, mainly because the block counts each
+88 ps better for setup, the outputs up to 15 ps worse for setup, and every
+port up to 234 ps better for hold, mainly because the block counts each
 budget from the derated arrival of the register nearest the mean rather than
 from the mean itself. The block's figures are the ones to meet.
 
-.. list-table:: Worst port slack in ps, setup / hold (run 21)
+.. list-table:: Worst port slack in ps, setup / hold (run 22)
    :header-rows: 1
 
    * - interface
@@ -203,35 +203,35 @@ from the mean itself. The block's figures are the ones to meet.
      - block FF
      - views FF
    * - element inputs
-     - 36.8 / 56.4
-     - 116.5 / 116.7
-     - 227.5 / 11.7
-     - 274.7 / 50.5
+     - 45.0 / 46.9
+     - 127.9 / 110.8
+     - 228.9 / 12.7
+     - 277.8 / 52.2
    * - ``elem_ready``
-     - 156.2 / 222.3
-     - 154.8 / 296.5
-     - 301.8 / 128.4
-     - 300.6 / 166.5
+     - 137.8 / 228.2
+     - 135.7 / 315.7
+     - 293.5 / 131.1
+     - 292.1 / 175.0
    * - ``llr_ready``
-     - 12.8 / 74.2
-     - 93.9 / 139.1
-     - 162.9 / 26.8
-     - 210.5 / 68.2
+     - 13.2 / 71.5
+     - 96.4 / 138.7
+     - 168.7 / 25.5
+     - 218.8 / 69.2
    * - LLR outputs
-     - 107.4 / 79.6
-     - 105.0 / 108.3
-     - 232.3 / 40.2
-     - 232.3 / 54.6
+     - 101.3 / 81.1
+     - 97.1 / 108.0
+     - 226.8 / 40.8
+     - 226.4 / 54.6
    * - register inputs
-     - 478.5 / 51.8
-     - 566.7 / 115.3
-     - 764.1 / 13.9
-     - 813.3 / 49.2
+     - 478.9 / 53.3
+     - 567.1 / 115.8
+     - 765.4 / 14.5
+     - 814.5 / 49.6
    * - register outputs and ``irq``
-     - 704.1 / 96.7
-     - 708.5 / 123.9
-     - 903.0 / 46.1
-     - 905.0 / 59.7
+     - 710.0 / 96.2
+     - 714.1 / 123.1
+     - 906.4 / 45.5
+     - 908.2 / 59.1
 
 Power
 -----
@@ -254,7 +254,7 @@ array of about 50 um pitch, with the two rails one strap apart.
      - 30.68 + 43.2 k, k = 0 to 8
      - 26.50 and 79.40
 
-.. list-table:: Static drop from the feed points at TT (run 21, estimates)
+.. list-table:: Static drop from the feed points at TT (run 22, estimates)
    :header-rows: 1
 
    * - rail
@@ -262,17 +262,17 @@ array of about 50 um pitch, with the two rails one strap apart.
      - at
      - left of the 3% for the top
    * - ``VDD``
-     - 2.50% (17.5 mV)
+     - 2.49% (17.5 mV)
      - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 68.85)
-     - 0.50% (3.5 mV)
+     - 0.51% (3.5 mV)
    * - ``VSS``
-     - 1.75% (12.2 mV)
+     - 1.75% (12.3 mV)
      - ``clkbuf_1_1_0_clock_tap0_out`` (153.41, 49.68)
-     - 1.25% (8.8 mV)
+     - 1.25% (8.7 mV)
 
 The drop of the top's grid and bumps up to the feed points is not included.
-Sign-off gives the block 80.9 mW at TT on the bench's sustained workload (run
-``test=workload``). Of this, 33.0 mW is the standard cells (10.1 mW of them
+Sign-off gives the block 81.0 mW at TT on the bench's sustained workload (run
+``test=workload``). Of this, 33.1 mW is the standard cells (10.2 mW of them
 in the clock trees) and 47.9 mW the
 eight SRAMs, which are counted twice: 23.9 mW from the platform's fakeram
 Liberty at the bench's activity and 24.0 mW from the 3 mW each of the sign-off
@@ -289,7 +289,7 @@ The block has 16 scan chains, shifted at 100 MHz with both clocks in phase
 (``shift`` mode, 10 ns). ``SDFHx1`` has only ``QN``, so every link of a chain
 inverts.
 
-.. list-table:: Scan chains (run 21)
+.. list-table:: Scan chains (run 22)
    :header-rows: 1
 
    * - chains
@@ -341,8 +341,8 @@ Hand-off views
      - mean register arrival of each clock and the worst paths between the clocks, with an ideal edge and with the constraints' drive at the clock ports
 
 The Liberty models take the clock tree as a path from the clock pin, with a
-minimum and maximum of 452.0 and 558.6 ps for a rising edge of ``clk`` at
-SS (282.0 and 351.9 ps at FF), from an ideal edge. With ideal clocks OpenSTA takes these
+minimum and maximum of 459.2 and 536.5 ps for a rising edge of ``clk`` at
+SS (279.0 and 340.8 ps at FF), from an ideal edge. With ideal clocks OpenSTA takes these
 paths off the model's arcs. Setup and hold constraints are scalars taken at
 an ideal input edge.
 
@@ -353,7 +353,7 @@ What was run
    :header-rows: 1
 
    * - figures
-     - source (run 21)
+     - source (run 22)
    * - insertion delays, crossing slack
      - ``make handoff`` (``flow/views.tcl``), with the SPEF, one corner a session
    * - the block's port slack
@@ -369,7 +369,7 @@ What was run
 
 In run 15 no worst path behind a timing figure of this chapter started or
 ended at an SRAM, so none rested on the SRAMs' derated typical view. The
-endpoints of the worst paths of runs 18 and 21 were not read again. Not run:
+endpoints of the worst paths of runs 18, 21 and 22 were not read again. Not run:
 timing of a top with both netlists and the SPEF (flat), routing of a top with
 the LEF, extraction with separate SS and FF rules, a timing model of
 ``shift``, dynamic IR drop, and power at SS and FF. The LEF carries no

@@ -6,69 +6,65 @@ FFT, estimates the 2x2 channel from the DMRS, triangularises it in both column
 orders and enumerates every point of one layer in each candidate lane while it
 slices the other layer exactly, so the max-log LLRs of both layers of 64-QAM or
 256-QAM are exact. The block is a flat ASAP7 design with eight SRAM macros,
-built for 1.0625 GHz at the SS corner. The
-sign-off command passes run 21's database (SIGNOFF PASS, 28 checks), made by
-`make signoff` from a clean checkout of 42f0abe, but one of the project's
-own checks misses its target there: the clk register skew is 97.5 ps at SS
-against 80 ps. The block is therefore not signed off, and release 1.0 is not
-made.
+built for 1.0625 GHz at the SS corner. The sign-off command passes run 22's
+database (SIGNOFF PASS, 28 checks), made by one `make signoff` from a clean
+checkout of 57becc0 with an empty build folder, and every one of the
+project's own checks passes on it: the block is signed off. Release 1.0 is not made yet:
+`signoff run --release` needs the record of a run of its own, which run 22
+wrote, and has not run.
 
-![routed layout](runs/route_run21.png)
+![routed layout](runs/route_run22.png)
 
-The picture is the routed four-lane block of run 21 (macros, standard cells
+The picture is the routed four-lane block of run 22 (macros, standard cells
 and signal wires, without the power grid).
 
 ## Targets and results
 
-Every figure below is from run 21 (`runs/signoff_run21.rst`), `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 42f0abe with an empty build
-folder, unless the row says otherwise. `runs/signoff.csv` is the record that
-this run's `signoff run --record` wrote. The make process was stopped once
-during detailed routing, while the router ran on to its end, and `make
-signoff` was started again in the same build folder with nothing changed;
-it went on from the ECO. The flow of this revision differs from 42f0abe's in
-the ECO router's rounds alone (fb3087c: 16 iterations a round, three
-rounds); run 21's ECO router reached 0 markers in its first round after six
-iterations, where a round of 16 ends too.
+Every figure below is from run 22 (`runs/signoff_run22.rst`), `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 57becc0 with an empty build
+folder, run once without a stop, unless the row says otherwise.
+`runs/signoff.csv` is the record that this run's `signoff run --record`
+wrote. The commits after 57becc0 change records, documents and
+`signoff/pending` only, nothing that the build reads.
 
-| target | specification | measured in run 21 | check |
+| target | specification | measured in run 22 | check |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults and record not applicable) | sign-off |
-| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +3.8 ps at SS, +113.1 ps at TT, +162.9 ps at FF | sign-off `slack` |
-| hold at SS and FF | hold slack of 0 or more | +8.6 ps at SS, +3.4 ps at FF | sign-off `slack` |
-| scan shift at 100 MHz | setup and hold of 0 or more | +4,674.8 ps of setup, +3.4 ps of hold at FF | sign-off `slack` |
-| clock skew | at most 80 ps | clk registers 97.5 ps at SS (over; run 18: 60.6 ps), 65.5 ps at FF; aclk 5.3 ps | `make check-layout` (fails) |
-| port register skew | within 47.1 ps of the mean port arrival | 24.4 ps (clk), 1.9 ps (aclk) at SS | sign-off `clocks` |
-| clock-pin slew at TT | at most 60 ps | 36.1 ps, 0 of 11,106 pins over | sign-off `clocks` |
-| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 298.1 ps at SS | sign-off `electrical` |
-| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.50% (17.5 mV) on VDD, 1.75% on VSS | sign-off `ir` |
-| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes (66,983 markers in 18 stock rules), and pass | sign-off `drc`, `lvs` |
+| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +3.0 ps at SS, +121.9 ps at TT, +168.7 ps at FF | sign-off `slack` |
+| hold at SS and FF | hold slack of 0 or more | +10.7 ps at SS, +1.7 ps at FF | sign-off `slack` |
+| scan shift at 100 MHz | setup and hold of 0 or more | +4,669.8 ps of setup, +1.7 ps of hold at FF | sign-off `slack` |
+| clock skew | at most 80 ps | clk registers 60.0 ps at SS, 56.4 ps at FF; aclk 5.6 ps at SS (sign-off's own skew figure: 57.0 ps) | `make check-layout` |
+| port register skew | within 47.1 ps of the mean port arrival | 23.8 ps (clk), 2.1 ps (aclk) at SS | sign-off `clocks` |
+| clock-pin slew at TT | at most 60 ps | 36.0 ps, 0 of 11,106 pins over | sign-off `clocks` |
+| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 299.4 ps at SS | sign-off `electrical` |
+| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.49% (17.5 mV) on VDD, 1.75% on VSS | sign-off `ir` |
+| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes (66,936 markers in 18 stock rules), and pass | sign-off `drc`, `lvs` |
 | RTL against the final netlist | equivalent | pass: 11,280 of 11,393 register next states and all 1,364 SRAM inputs proved; 113 of 35,240 compare points rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
 | operand fanout after cloning | at most 24 loads | 24 at most (840 registers, 64 clones) | `make check-layout` |
 | scan shift through every chain | no wrong or unknown bit | 16 chains of 720 or 721 and 239 flops, 0 wrong or unknown bits in 1,233 shift cycles | `make scan-shift` |
 | four-state reset | no control output unknown after reset | none unknown from cycle 6 on the final and the synthesized netlist | `make reset-x` |
 | 256-QAM element rate | at most 183 cycles an element | 128 cycles | bench `test=workload` |
 | lane latency | at most 10 cycles, equal to the model | 9 cycles, equal | lane unit test |
-| lane slack by stage | reported for the hand-off | every stage positive, stage 4 lowest at +3.8 ps at SS | `make handoff` |
+| lane slack by stage | reported for the hand-off | every stage positive, stage 4 lowest at +3.3 ps at SS | `make handoff` |
 | size | 82,000 cells, corrected from a first estimate of about 49,000 | 83,172 cells after synthesis | sign-off `size` |
 | die area | at most 44,233 um2, never grows | 44,232 um2 (413.69 x 106.92 um), fixed since RTL freeze | sign-off `goals` |
 | SLVT share | at most 32% of cells | 13.2% routed | `make check-layout` |
-| starting utilisation | 54% | 54.69% at the floorplan, within the own check's 1 point; 56.90% routed | `make check-layout` |
-| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 547,950 um of wire | sign-off `routing` |
-| power at the workload, TT | reported | 80.9 mW, of which 47.9 mW the SRAMs, counted twice (about 57 mW with each SRAM once at 3 mW), clock trees 10.1 mW | sign-off `power` |
+| starting utilisation | 54% | 54.69% at the floorplan, within the own check's 1 point; 56.91% routed | `make check-layout` |
+| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 549,796 um of wire | sign-off `routing` |
+| power at the workload, TT | reported | 81.0 mW, of which 47.9 mW the SRAMs, counted twice (about 57 mW with each SRAM once at 3 mW), clock trees 10.2 mW | sign-off `power` |
 | testbench | every LLR and beat cycle equal to the model | 16 of 16 items pass | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% of both | sign-off `coverage` |
 | mutants | 85% in all, 70% in control logic | 30 of 30, 18 of 20 | sign-off `mutants` |
 
-Run 21 is the first whole run of the DMRS generator that registers n_id
-alone, with synthesis that turns constant register bits into constants
-(54.69% at the floorplan, against 55.31% in run 18), and of the ECO stage
-that keeps buffers in place in its setup repair and starts its router again
-when it stops on a pin without an access point. Run 19 stopped in the ECO on
-a buffer removal (RSZ-0074) and was lost with its machine before its
-verdict (`runs/eco_stop_run19.rst`). Run 20 stopped in the ECO on a pin
-without an access point (DRT-1231), and once started again its router left
-4 end-of-line markers on M4 (`runs/eco_route_run20.rst`).
+Run 22 is the first whole run with the ECO's clock leaf balance. Run 21
+(42f0abe) passed the sign-off command, but its clk register skew was 97.5 ps
+at SS: routing had drawn some upper nets of the QR unit's gated clock tree
+round by the core's south edge, and the tree, balanced on an estimate of its
+wires, came apart by up to 37 ps (`runs/clock_skew_run21.rst`). The ECO now
+brings the clock leaves into a window of 60 ps by their extracted arrivals:
+in run 22 it removed 17 leaf delay buffers and added 16, and the skew went
+from 100.2 ps before the ECO to 60.0 ps. Runs 19 and 20 stopped in the ECO
+(`runs/eco_stop_run19.rst`, `runs/eco_route_run20.rst`).
 
 ## RTL freeze
 
@@ -93,7 +89,7 @@ bit-exact and cycle-exact model, the full RTL at `LANES = 4`, the top-level
 testbench with twelve runs against the model at full line and branch
 coverage, the unit testbenches, the constraints for both modes, the flow from
 synthesis to GDS with the ECO, the hand-off views and their check as the top
-would read them (`runs/handoff_run21.rst`), and the project's own checks.
+would read them (`runs/handoff_run22.rst`), and the project's own checks.
 The planned size is 82,000 cells, corrected from a first estimate of about
 49,000 after synthesis at four lanes. Three lanes would give 76,969 cells but
 hold `elem_ready` low for 1.53 symbols in every slot after the first at the
@@ -101,18 +97,19 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
 Open:
 
-- The clk register skew of run 21 is 97.5 ps at SS against the
-  specification's 80 ps (`make check-layout`, 60.6 ps in run 18), listed in
-  `signoff/pending`. The latest register, `u_qr_unit/h_held[69]` at
-  603.0 ps, is clocked behind the QR unit's input clock gate and three
-  buffer levels of its own tree; the earliest, `u_front_end/channel_rdata1[66]`,
-  at 505.5 ps. Why that subtree came out later than in run 18 was not found.
-- Release 1.0 is not made: `signoff run --release` was not run, and an open
-  item fails it.
-- Global routing with its repair does not repeat: runs 20 and 21 built the
-  same clock-tree database on the same machine and thread counts, and the
-  repair ended at +6.4 and +1.0 ps of setup after legalisation, so the
-  later figures of two runs of one commit differ. The cause was not found.
+- Release 1.0 is not made: `signoff run --release` has not run on run
+  22's database.
+- Global routing with its repair does not always repeat: runs 20, 21 and 22
+  built the same clock-tree database on the same thread counts, and the
+  repair ended at +6.4, +1.0 and +6.4 ps of setup after legalisation (runs
+  20 and 22 gave the same figures through global routing), so two runs of
+  one commit can differ from global routing on. The cause was not found.
+- The hold slack at FF is +1.7 ps in run 22 (+3.4 ps in run 21). The ECO
+  repairs hold with a margin of 3 ps before the changed nets are drawn
+  again, and its report after routing read +1.7 ps.
+- The ECO's clock leaf balance works on leaves and leaf delay buffers; the
+  tree stage itself still balances on an estimate that routing does not
+  keep (`runs/clock_skew_run21.rst`).
 - The ECO's router left 4 end-of-line markers on M4 on run 20's database,
   which three rounds of drawing the two nets again did not clear
   (`runs/eco_route_run20.rst`).
