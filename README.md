@@ -9,9 +9,11 @@ slices the other layer exactly, so the max-log LLRs of both layers of 64-QAM or
 built for 1.0625 GHz at the SS corner. The sign-off command passes run 22's
 database (SIGNOFF PASS, 28 checks), made by one `make signoff` from a clean
 checkout of 57becc0 with an empty build folder, and every one of the
-project's own checks passes on it: the block is signed off. Release 1.0 is not made yet:
-`signoff run --release` needs the record of a run of its own, which run 22
-wrote, and has not run.
+project's own checks passes on it: the block is signed off. This database
+is release 1.0, built from 57becc0; the release verdict (`signoff run
+--release`, SIGNOFF PASS, 29 checks with the record) was taken at 09847dd,
+which differs from 57becc0 in records and documents only
+(`runs/release_1_0.rst`).
 
 ![routed layout](runs/route_run22.png)
 
@@ -89,7 +91,8 @@ bit-exact and cycle-exact model, the full RTL at `LANES = 4`, the top-level
 testbench with twelve runs against the model at full line and branch
 coverage, the unit testbenches, the constraints for both modes, the flow from
 synthesis to GDS with the ECO, the hand-off views and their check as the top
-would read them (`runs/handoff_run22.rst`), and the project's own checks.
+would read them (`runs/handoff_run22.rst`), the project's own checks, and
+release 1.0 (`runs/release_1_0.rst`).
 The planned size is 82,000 cells, corrected from a first estimate of about
 49,000 after synthesis at four lanes. Three lanes would give 76,969 cells but
 hold `elem_ready` low for 1.53 symbols in every slot after the first at the
@@ -97,8 +100,6 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
 Open:
 
-- Release 1.0 is not made: `signoff run --release` has not run on run
-  22's database.
 - Global routing with its repair does not always repeat: runs 20, 21 and 22
   built the same clock-tree database on the same thread counts, and the
   repair ended at +6.4, +1.0 and +6.4 ps of setup after legalisation (runs
