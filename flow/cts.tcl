@@ -682,20 +682,8 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) / 1.0}] -verbose
 set_case_analysis 0 [get_ports scan_en]
 legalise_changed $tree_cells
-optimize_mirroring
 check_placement -verbose
 global_connect
-check_supplies cts
-check_constrained cts
 
-write_checkpoint cts
-
-# reports
-estimate_parasitics -placement
-report_clock_skew -digits 1 > $build/cts.skew.rpt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/cts.timing.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $build/cts.hold.rpt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
+# mirroring follows in flow/mirror.tcl, in a session of its own
+write_checkpoint cts_legal

@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] edit.tcl]
 
+# the timer runs on one thread in this stage, while the global and detailed
+# routers take the stage's threads. OpenROAD's own tests saw repair_timing
+# after an incremental global route part between runs on several timer
+# threads, and repeat on one.
+sta::set_thread_count 1
+
 read_kit_corners
 read_db $build/cts.odb
 set ::clock_tree_built 1
