@@ -52,8 +52,8 @@ proc read_kit_corners {} {
 
 # a name in the SDC that matches nothing is only a warning in OpenSTA. Read the
 # constraints with the messages captured and stop on any such warning.
-proc read_constraints {} {
-    set ::env(MODE) func
+proc read_constraints {{mode func}} {
+    set ::env(MODE) $mode
     sta::redirect_string_begin
     set failed [catch {read_sdc $::env(SDC)} message]
     set log [sta::redirect_string_end]

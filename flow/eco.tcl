@@ -49,115 +49,71 @@ proc clear_wired_guides {block} {
     }
 }
 
-# detailed route of the edited block
-# this part runs in a session of its own, started further down, which holds
-# no timing data, since the router alone takes about 14 GB. A marker that
-# stays to the last iteration can be held by a kept net, which has no guides,
-# so the router cannot move it. Each further round takes off the wires of
-# every net in the remaining markers, gives them back their guides and routes
-# again. Pin access is kept from the first round, as no cell changes after it.
-if {[info exists ::env(ECO_ROUTE)]} {
-    read_db $build/eco.placed.odb
-    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-    set block [ord::get_db_block]
+
+# a net's guides as the router session found them
+proc restore_guides {net guides} {
     set tech [ord::get_db_tech]
-
-    set guides [dict create]
-    foreach net [$block getNets] {
-        set list {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set via [$guide getViaLayer]
-            lappend list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
-        }
-        if {[llength $list]} {
-            dict set guides [$net getName] [join $list]
-        }
+    if {![dict exists $guides [$net getName]]} {
+        return
     }
-    # nets of pins that a previous session found without an access point
-    # (DRT-1231) lose their wires, keep their guides and are drawn again
-    if {[info exists ::env(ECO_ACCESS_NETS)]} {
-        foreach name [split [string trim $::env(ECO_ACCESS_NETS)] \n] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "net $name of a pin without an access point is not in the database"
-            }
-            if {![dict exists $guides $name]} {
-                error "net $name of a pin without an access point has no guides to route on"
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            puts "drawn again for a pin without an access point: $name"
-        }
+    foreach {layer via x0 y0 x1 y1 congested jumper term} [dict get $guides [$net getName]] {
+        set via [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
     }
-    clear_wired_guides $block
-
-    set options [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
-    detailed_route -output_drc $build/eco.drc.rpt {*}$options
-    lassign [report_markers $build/eco.drc.rpt] markers nets
-    for {set round 2} {$markers > 0 && $round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
-        clear_wired_guides $block
-        foreach net $nets {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            $net clearGuides
-            set list [expr {[dict exists $guides [$net getName]] ? [dict get $guides [$net getName]] : {}}]
-            foreach {layer via x0 y0 x1 y1 congested jumper term} $list {
-                set via [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
-                set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-                $guide setIsJumper $jumper
-                $guide setIsConnectedToTerm $term
-            }
-        }
-        puts "round $round: [llength $nets] nets drawn again"
-        detailed_route -output_drc $build/eco.drc.round$round.rpt -no_pin_access {*}$options
-        lassign [report_markers $build/eco.drc.round$round.rpt] markers nets
-    }
-    if {$markers > 0} {
-        write_db $build/eco.unrouted.odb
-        error "$markers router markers left after $::env(ECO_ROUTE_ROUNDS) rounds, see $build/eco.unrouted.odb"
-    }
-    write_checkpoint eco
-    exit
 }
 
-read_kit_corners
-read_db $build/route.odb
-set ::clock_tree_built 1
-read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_dont_use $::env(DONT_USE)
-set block [ord::get_db_block]
-
-# routed parasitics
-# extraction rewrites every wire of the block in its own order and drops the
-# router's patch shapes, and detailed_route then finds about a million
-# markers on the nets that it keeps. The routed database is therefore
-# extracted in a session of its own, so that this one keeps the wires as
-# they were drawn.
-exec openroad -exit -no_init -threads $::env(THREADS) << "
-    read_db $build/route.odb
-    define_process_corner -ext_model_index 0 rcx
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $build/eco.before.spef
-" >@ stdout 2>@ stderr
-
-proc read_parasitics {spef} {
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -digits 1
+# every cell as it stands, with the net on each pin
+proc cell_state {inst} {
+    set nets [lmap iterm [$inst getITerms] {
+        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+    }]
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets
 }
 
-puts "before the ECO:"
-read_parasitics $build/eco.before.spef
+
+# timing of a round's database on its extracted wires
+# the port budgets count from the mean clock arrival at the registers, which
+# the SDC finds when it is read. The SDC is therefore read after the SPEF,
+# so that the references come from the extracted clock arrivals of this
+# round's tree, and the SPEF again after the SDC, whose port loads come
+# later.
+proc read_round {mode} {
+    read_kit_corners
+    read_db $::env(ECO_INPUT)
+    set ::clock_tree_built 1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    read_constraints $mode
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+    set_dont_use $::env(DONT_USE)
+}
+
+# worst slack and failing endpoints of setup and hold at each corner
+proc timing_misses {mode} {
+    set misses {}
+    foreach {check corner} {setup slow setup fast hold slow hold fast} {
+        set delay [expr {$check eq "setup" ? "max" : "min"}]
+        set worst [sta::worst_slack -$delay -corner $corner]
+        set failing [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max -0.001 \
+            -group_path_count 100000 -endpoint_path_count 1]]
+        puts [format "%s %s %s: worst %.1f ps, %d endpoints below zero" $check $mode $corner $worst $failing]
+        lappend misses "$check/$mode/$corner" $worst $failing
+    }
+    return $misses
+}
+
+proc write_result {text} {
+    set file [open $::env(ECO_RESULT) w]
+    puts $file $text
+    close $file
+}
 
 # clock leaves on the extracted wires
 # the tree is balanced on the placement estimate, and routing moves its
@@ -340,241 +296,393 @@ proc balance_clock_leaves {window step} {
     puts "clk leaf delay buffers removed: $removed, added: $added"
 }
 
-# every cell as it stands, with the net on each pin
-proc cell_state {inst} {
-    set nets [lmap iterm [$inst getITerms] {
-        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
-    }]
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets
+
+set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "rounds"}]
+
+# extraction
+# extraction rewrites every wire of the block in its own order and drops the
+# router's patch shapes, and detailed_route then finds about a million
+# markers on the nets that it keeps. Each round's database is therefore
+# extracted in a session of its own.
+if {$part eq "extract"} {
+    read_db $::env(ECO_INPUT)
+    define_process_corner -ext_model_index 0 rcx
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_SPEF)
+    exit
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
+# shift mode, timed apart since its clocks differ
+if {$part eq "shift"} {
+    read_round shift
+    write_result [timing_misses shift]
+    exit
 }
 
-# repair on the extracted wires
-# only the endpoints that still miss are touched. Setup is repaired by sizing
-# and swaps alone, since adding or removing a buffer needs the global routes
-# of its nets, which a routed database lacks (RSZ-0074). The margins cover the
-# nets that are drawn again, whose new wires the repair cannot see.
-global_route -start_incremental
-balance_clock_leaves $::env(ECO_CLOCK_WINDOW_PS) $::env(ECO_CLOCK_STEP_PS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_passes 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+# detailed route of the edited block
+# this part runs in a session of its own, which holds no timing data, since
+# the router alone takes about 14 GB. A marker that stays to the last
+# iteration can be held by a kept net, which has no guides, so the router
+# cannot move it. Each further pass takes off the wires of
+# every net in the remaining markers, gives them back their guides and routes
+# again. Pin access is kept from the first pass, as no cell changes after it.
+if {$part eq "route"} {
+    read_db $build/eco.placed.odb
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
 
-# hold endpoints that the repair leaves (RSZ-0064) get a buffer of their own
-# in front of the pin. The buffer and its net are named, since
-# insert_buffer crashed in the naming of an unnamed one, and named apart,
-# since a net with the name of an instance is misread in a SPEF.
-set mended 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set pin [[$path_end path] pin]
-    if {[catch {insert_buffer -buffer_cell [lindex $::env(MIN_BUFFER) 0] -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net} message]} {
-        puts "hold endpoint [get_full_name $pin] left: $message"
-    } else {
-        incr mended
+    set guides [dict create]
+    foreach net [$block getNets] {
+        set list {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via [$guide getViaLayer]
+            lappend list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+        }
+        if {[llength $list]} {
+            dict set guides [$net getName] [join $list]
+        }
     }
-}
-puts "hold endpoints mended by hand: $mended"
-set_case_analysis 0 [get_ports scan_en]
-
-# the L, R and SL flavours of a cell have the same footprint and pins
-# (footprint), so a threshold swap keeps its wires
-
-# legalisation moves only new and resized cells. The others are locked, since
-# every cell that moves takes the wires of all its nets with it.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    # nets of pins that a previous session found without an access point
+    # (DRT-1231) lose their wires, keep their guides and are drawn again
+    foreach pin [split [string trim $::env(ECO_ACCESS_PINS)] \n] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "pin $pin without an access point is not on a net of the database"
+        }
+        set net [$iterm getNet]
+        set name [$net getName]
+        if {![dict exists $guides $name]} {
+            error "net $name of a pin without an access point has no guides to route on"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "drawn again for a pin without an access point: $name"
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+    clear_wired_guides $block
 
-# what the repair changed, by kind
-set kinds [dict create added 0 resized 0 swapped 0 {pins swapped} 0 moved 0 {on a changed net} 0]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        dict incr kinds added
-        continue
+    set options [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
+    set report $build/eco.round$::env(ECO_ROUND).drc
+    detailed_route -output_drc $report.rpt {*}$options
+    lassign [report_markers $report.rpt] markers nets
+    for {set pass 2} {$markers > 0 && $pass <= $::env(ECO_ROUTE_ROUNDS)} {incr pass} {
+        clear_wired_guides $block
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            $net clearGuides
+            restore_guides $net $guides
+        }
+        puts "pass $pass: [llength $nets] nets drawn again"
+        detailed_route -output_drc $report.pass$pass.rpt -no_pin_access {*}$options
+        lassign [report_markers $report.pass$pass.rpt] markers nets
     }
-    set was [dict get $before $name]
-    set now [cell_state $inst]
-    if {$was eq $now} {
-        continue
+    if {$markers > 0} {
+        write_db $build/eco.unrouted.odb
+        error "$markers router markers left after $::env(ECO_ROUTE_ROUNDS) passes, see $build/eco.unrouted.odb"
     }
-    if {[lindex $was 0] ne [lindex $now 0]} {
-        dict incr kinds [expr {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]] ? "swapped" : "resized"}]
-    } elseif {[lrange $was 1 3] ne [lrange $now 1 3]} {
-        dict incr kinds moved
-    } elseif {[lsort [lindex $was 4]] eq [lsort [lindex $now 4]]} {
-        dict incr kinds {pins swapped}
-    } else {
-        dict incr kinds {on a changed net}
+    # the guides of the first global route go back onto every net, so that
+    # the next round's incremental global route starts from them
+    foreach net [$block getNets] {
+        if {[llength [$net getGuides]] || ![dict exists $guides [$net getName]]} {
+            continue
+        }
+        restore_guides $net $guides
     }
+    write_db $::env(ECO_OUTPUT)
+    exit
 }
-puts "cells added [dict get $kinds added], resized [dict get $kinds resized],\
-    threshold swapped [dict get $kinds swapped], with pins swapped [dict get $kinds {pins swapped}],\
-    moved [dict get $kinds moved], on a changed net [dict get $kinds {on a changed net}]"
 
-# the nets on a new, resized or moved cell, or on a changed pin, lose their
-# wires for the router
-set site [[lindex [$block getRows] 0] getSite]
-set height [$site getHeight]
-set halo [$site getWidth]
-set changed 0
-set rerouted [dict create]
-set placed [dict create]
-foreach inst [$block getInsts] {
-    set now [cell_state $inst]
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
+
+# repair session of a round
+# the round's database is timed in both modes. From the second round on, a
+# database with no endpoint below zero ends the stage. Otherwise, while
+# rounds are left, the misses are repaired and the touched nets lose their
+# wires. The timer runs on one thread here, as repairs on several threads
+# did not always repeat in OpenROAD's own tests.
+if {$part eq "repair"} {
+    set round $::env(ECO_ROUND)
+    read_round func
+    sta::set_thread_count 1
+    set block [ord::get_db_block]
+    set file [open $::env(ECO_SHIFT)]
+    set misses [concat [timing_misses func] [read $file]]
+    close $file
+    set failing 0
+    foreach {name worst count} $misses {
+        incr failing $count
+    }
+    set arrivals [concat {*}[dict values [clock_register_leaves]]]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts [format "round %d: clk registers at %.1f to %.1f ps at SS, skew %.1f ps; %d failing endpoints in all" \
+        $round $earliest $latest [expr {$latest - $earliest}] $failing]
+    if {$round > 1 && $failing == 0} {
+        write_result clean
+        exit
+    }
+    if {$round > $::env(ECO_REPAIR_ROUNDS)} {
+        write_result missed
+        exit
+    }
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_state $inst]
+    }
+
+    # repair on the extracted wires
+    # only the endpoints that still miss are touched. Setup is repaired by sizing
+    # and swaps alone, since adding or removing a buffer needs the global routes
+    # of its nets, which a routed database lacks (RSZ-0074). The margins cover the
+    # nets that are drawn again, whose new wires the repair cannot see.
+    global_route -start_incremental
+    if {$round == 1} {
+        balance_clock_leaves $::env(ECO_CLOCK_WINDOW_PS) $::env(ECO_CLOCK_STEP_PS)
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_passes 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+    # hold endpoints that the repair leaves (RSZ-0064) get a buffer of their own
+    # in front of the pin. The buffer and its net are named, since
+    # insert_buffer crashed in the naming of an unnamed one, and named apart,
+    # since a net with the name of an instance is misread in a SPEF.
+    set mended 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        set pin [[$path_end path] pin]
+        if {[catch {insert_buffer -buffer_cell [lindex $::env(MIN_BUFFER) 0] -load_pins $pin -buffer_name eco${round}_hold -net_name eco${round}_hold_net} message]} {
+            puts "hold endpoint [get_full_name $pin] left: $message"
+        } else {
+            incr mended
+        }
+    }
+    puts "hold endpoints mended by hand: $mended"
+    set_case_analysis 0 [get_ports scan_en]
+
+    # the L, R and SL flavours of a cell have the same footprint and pins
+    # (footprint), so a threshold swap keeps its wires
+
+    # legalisation moves only new and resized cells. The others are locked, since
+    # every cell that moves takes the wires of all its nets with it.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # what the repair changed, by kind
+    set kinds [dict create added 0 resized 0 swapped 0 {pins swapped} 0 moved 0 {on a changed net} 0]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            dict incr kinds added
+            continue
+        }
         set was [dict get $before $name]
+        set now [cell_state $inst]
         if {$was eq $now} {
             continue
         }
-        incr changed
-        if {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]] && [lrange $was 1 end] eq [lrange $now 1 end]} {
-            continue
-        }
-        set moved [expr {[footprint [lindex $was 0]] ne [footprint [lindex $now 0]] || [lrange $was 1 3] ne [lrange $now 1 3]}]
-    } else {
-        incr changed
-        set moved 1
-    }
-    if {$moved} {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $halo}]
-        set x1 [expr {[$box xMax] + $halo}]
-        for {set row [expr {[$box yMin] / $height}]} {$row * $height < [$box yMax]} {incr row} {
-            dict lappend placed $row [list $x0 [$box yMin] $x1 [$box yMax]]
+        if {[lindex $was 0] ne [lindex $now 0]} {
+            dict incr kinds [expr {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]] ? "swapped" : "resized"}]
+        } elseif {[lrange $was 1 3] ne [lrange $now 1 3]} {
+            dict incr kinds moved
+        } elseif {[lsort [lindex $was 4]] eq [lsort [lindex $now 4]]} {
+            dict incr kinds {pins swapped}
+        } else {
+            dict incr kinds {on a changed net}
         }
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] $net
-        }
-    }
-}
-# kept wires on M1 and M2 that cross a new or moved cell, or come within a
-# site of it, are drawn again too. They keep the guides of the first route,
-# so that the router can take them off the new cells' pins.
-set path [odb::dbWirePath]
-set segment [odb::dbWirePathShape]
-set walk [odb::dbWirePathItr]
-set crossing 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-        continue
-    }
-    $walk begin $wire
-    set hit 0
-    while {!$hit && [$walk getNextPath $path]} {
-        while {!$hit && [$walk getNextShape $segment]} {
-            set shape [odb::dbWirePathShape_shape_get $segment]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layer [[$via getBottomLayer] getName]
-            } else {
-                set layer [[$shape getTechLayer] getName]
-            }
-            if {$layer ni {M1 M2}} {
+    puts "cells added [dict get $kinds added], resized [dict get $kinds resized],\
+        threshold swapped [dict get $kinds swapped], with pins swapped [dict get $kinds {pins swapped}],\
+        moved [dict get $kinds moved], on a changed net [dict get $kinds {on a changed net}]"
+
+    # the nets on a new, resized or moved cell, or on a changed pin, lose their
+    # wires for the router
+    set site [[lindex [$block getRows] 0] getSite]
+    set height [$site getHeight]
+    set halo [$site getWidth]
+    set changed 0
+    set rerouted [dict create]
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        set now [cell_state $inst]
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            set was [dict get $before $name]
+            if {$was eq $now} {
                 continue
             }
-            set box [$shape getBox]
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sx0 sy0 sx1 sy1
-            for {set row [expr {$sy0 / $height}]} {!$hit && $row * $height < $sy1} {incr row} {
-                foreach cell [expr {[dict exists $placed $row] ? [dict get $placed $row] : {}}] {
-                    lassign $cell x0 y0 x1 y1
-                    if {$sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
-                        set hit 1
-                        break
+            incr changed
+            if {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]] && [lrange $was 1 end] eq [lrange $now 1 end]} {
+                continue
+            }
+            set moved [expr {[footprint [lindex $was 0]] ne [footprint [lindex $now 0]] || [lrange $was 1 3] ne [lrange $now 1 3]}]
+        } else {
+            incr changed
+            set moved 1
+        }
+        if {$moved} {
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] - $halo}]
+            set x1 [expr {[$box xMax] + $halo}]
+            for {set row [expr {[$box yMin] / $height}]} {$row * $height < [$box yMax]} {incr row} {
+                dict lappend placed $row [list $x0 [$box yMin] $x1 [$box yMax]]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set rerouted [$net getName] $net
+            }
+        }
+    }
+    # kept wires on M1 and M2 that cross a new or moved cell, or come within a
+    # site of it, are drawn again too. They keep the guides of the first route,
+    # so that the router can take them off the new cells' pins.
+    set path [odb::dbWirePath]
+    set segment [odb::dbWirePathShape]
+    set walk [odb::dbWirePathItr]
+    set crossing 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+            continue
+        }
+        $walk begin $wire
+        set hit 0
+        while {!$hit && [$walk getNextPath $path]} {
+            while {!$hit && [$walk getNextShape $segment]} {
+                set shape [odb::dbWirePathShape_shape_get $segment]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni {M1 M2}} {
+                    continue
+                }
+                set box [$shape getBox]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sx0 sy0 sx1 sy1
+                for {set row [expr {$sy0 / $height}]} {!$hit && $row * $height < $sy1} {incr row} {
+                    foreach cell [expr {[dict exists $placed $row] ? [dict get $placed $row] : {}}] {
+                        lassign $cell x0 y0 x1 y1
+                        if {$sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
+                            set hit 1
+                            break
+                        }
                     }
                 }
             }
         }
+        if {$hit} {
+            dict set rerouted [$net getName] $net
+            incr crossing
+        }
     }
-    if {$hit} {
-        dict set rerouted [$net getName] $net
-        incr crossing
-    }
-}
-puts "kept nets crossing a new or moved cell: $crossing"
+    puts "kept nets crossing a new or moved cell: $crossing"
 
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict for {name net} $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    puts "cells changed: $changed, nets rerouted: [dict size $rerouted]"
+    global_route -end_incremental
+    global_connect
+    check_supplies eco
+    write_db $build/eco.placed.odb
+    write_result repaired
+    exit
 }
-puts "cells changed: $changed, nets rerouted: [dict size $rerouted]"
-global_route -end_incremental
-global_connect
-check_supplies eco
 
-# detailed route, in a session of its own
+# rounds
+# each round extracts its database, times it in both modes and repairs what
+# misses, and the router draws the touched nets again. The first round
+# always repairs, since it also brings the clock leaves together. The stage
+# fails when the database of the last round still misses.
+proc eco_session {part log args} {
+    exec env ECO_PART=$part {*}$args openroad -exit -no_init -threads $::env(THREADS) -log $log \
+        [info script] >@ stdout 2>@ stderr
+}
+
+proc read_result {path} {
+    set file [open $path]
+    set text [string trim [read $file]]
+    close $file
+    return $text
+}
+
 # the router can stop with DRT-1231, a pin without an access point, on a net
 # that the ECO did not touch, at the end of its first iteration. The session
 # is then started again with the nets of the pins that it named drawn again
 # too, up to ECO_ROUTE_SESSIONS sessions, and the stage fails on any other
-# error or when a session names no new net.
-write_db $build/eco.placed.odb
-set access_nets {}
-for {set session 1} {1} {incr session} {
-    set log $build/eco.route[expr {$session == 1 ? "" : $session}].log
-    if {![catch {exec env ECO_ROUTE=1 ECO_ACCESS_NETS=[join $access_nets \n] openroad -exit -no_init -threads $::env(THREADS) -log $log [info script] >@ stdout 2>@ stderr} message]} {
-        break
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set new {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "router session $session: pin $pin without an access point is not on a net of the database"
+# error or when a session names no new pin.
+proc route_round {round output} {
+    set pins {}
+    for {set session 1} {1} {incr session} {
+        set log $::build/eco.round$round.route$session.log
+        if {![catch {eco_session route $log ECO_ROUND=$round ECO_OUTPUT=$output ECO_ACCESS_PINS=[join $pins \n]} message]} {
+            return
         }
-        set name [[$iterm getNet] getName]
-        if {$name ni $access_nets && $name ni $new} {
-            lappend new $name
+        set new {}
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_result $log]] {
+            if {$pin ni $pins && $pin ni $new} {
+                lappend new $pin
+            }
         }
+        if {![llength $new]} {
+            error "round $round: router session $session failed, and named no new pin without an access point: $message"
+        }
+        if {$session >= $::env(ECO_ROUTE_SESSIONS)} {
+            error "round $round: router session $session stopped on pins without an access point, the last of $::env(ECO_ROUTE_SESSIONS) sessions"
+        }
+        puts "round $round: router session $session stopped on pins without an access point; drawn again in the next: $new"
+        lappend pins {*}$new
     }
-    if {![llength $new]} {
-        error "router session $session failed, and named no new pin without an access point: $message"
-    }
-    if {$session >= $::env(ECO_ROUTE_SESSIONS)} {
-        error "router session $session stopped on pins without an access point, the last of $::env(ECO_ROUTE_SESSIONS) sessions"
-    }
-    puts "router session $session stopped on pins without an access point; drawn again in the next: $new"
-    lappend access_nets {*}$new
 }
 
-# parasitics of the new wires, extracted apart like those of the routed
-# database
-exec openroad -exit -no_init -threads $::env(THREADS) << "
-    read_db $build/eco.odb
-    define_process_corner -ext_model_index 0 rcx
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $build/eco.spef
-" >@ stdout 2>@ stderr
-puts "after the ECO:"
-read_parasitics $build/eco.spef
-set leaves [clock_register_leaves]
-set arrivals [concat {*}[dict values $leaves]]
-puts [format "clk registers after the ECO: %.1f to %.1f ps, skew %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
-    [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+file delete $build/eco.odb
+set input $build/route.odb
+for {set round 1} {1} {incr round} {
+    set spef $build/eco.round$round.spef
+    eco_session extract $build/eco.round$round.extract.log ECO_INPUT=$input ECO_SPEF=$spef
+    eco_session shift $build/eco.round$round.shift.log ECO_INPUT=$input ECO_SPEF=$spef \
+        ECO_RESULT=$build/eco.round$round.shift
+    eco_session repair $build/eco.round$round.repair.log ECO_INPUT=$input ECO_SPEF=$spef ECO_ROUND=$round \
+        ECO_SHIFT=$build/eco.round$round.shift ECO_RESULT=$build/eco.round$round.result
+    set result [read_result $build/eco.round$round.result]
+    puts "round $round: $result"
+    if {$result eq "clean"} {
+        break
+    }
+    if {$result ne "repaired"} {
+        error "timing still misses after $::env(ECO_REPAIR_ROUNDS) rounds of repair, see $build/eco.round$round.repair.log"
+    }
+    set input $build/eco.round$round.odb
+    route_round $round $input
+}
+file copy -force $input $build/eco.odb
+file copy -force $spef $build/eco.spef
+puts "ECO done: [expr {$round - 1}] rounds of repair"

@@ -120,6 +120,11 @@ ECO_ROUTE_ROUNDS = 3
 # sessions of the ECO's router: a session that stops on a pin without an
 # access point (DRT-1231) is started again with that pin's net drawn again too
 ECO_ROUTE_SESSIONS = 3
+# rounds of repair, each on the extracted database of the last. The first
+# brings the clock leaves together and repairs, and each further round
+# repairs what still misses in either mode. The stage fails when the database
+# after the last round still misses.
+ECO_REPAIR_ROUNDS = 3
 
 # finishing
 # the stage whose database is filled and extracted, eco or route (which
