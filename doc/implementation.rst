@@ -177,6 +177,16 @@ hold repair, so that the shift paths get their hold buffers too. The same
 repair runs again on the parasitics of global routing, inside an incremental
 global route.
 
+After the repair at the tree stage, cells are mirrored where that shortens
+their nets (``optimize_mirroring``), in a session of its own that reads the
+legalised database (``flow/mirror.tcl``, on one thread). The command takes
+its candidates in the order of a hash table keyed by the nets' addresses,
+and nets of equal length keep that order. Inside the tree stage those
+addresses depend on what the timer's threads allocated before, and runs 20,
+21 and 22 mirrored 29,545, 29,547 and 29,546 cells of one database, so that
+their global routes parted (``runs/repeatable_builds.rst``). Read afresh,
+the database gives the same mirroring in every build.
+
 After each repair only the new and resized cells are legalised, with every
 other cell locked in place. In run 14 the legalisation after the repair at
 global routing moved every cell near a new buffer, 7,067 um in all, and the
@@ -190,28 +200,46 @@ Routing
 Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing uses the
 same capacity adjustment of 0.25 as placement. The technology LEF of the kit
 has no antenna rules, so the antenna check runs but has nothing to repair.
-Detailed routing runs on eight threads, pinned like the other stages so that a
-run repeats exactly.
+Global and detailed routing run on 12 threads (``ROUTE_THREADS``), pinned
+like the other stages so that a run repeats exactly, and the timer of the
+stage runs on one thread. OpenROAD's own tests saw ``repair_timing`` after
+an incremental global route part between runs on several timer threads and
+repeat on one.
 
 ECO on the routed database
 --------------------------
 
 The last misses are repaired on the routed database, and the finish stage
-reads the ECO's database (``FINISH_FROM = eco``). The routed wires are
-extracted with the platform's rules in a session of their own, since
-extraction drops the router's patch shapes from the database that it reads,
-and the SPEF is read at both corners. Setup is then repaired by sizing, pin
-swaps and threshold swaps alone, because adding or removing a buffer needs the global routes of
-its nets, which a routed database lacks (``RSZ-0074``). Run 19 stopped on a
-buffer removal there, while only buffering was skipped
-(``runs/eco_stop_run19.rst``). Hold is repaired with buffers. Both keep
-a margin of 3 ps for the nets that are drawn again. Only new and resized cells
-are legalised, the others locked. Every net on a new, resized or moved cell
-loses its wires, and so does every kept net whose M1 or M2 wires cross a new
-or moved cell, since those wires lie on the layers of the cells' pins.
+reads the ECO's database (``FINISH_FROM = eco``). The ECO works in rounds.
+Each round extracts its database with the platform's rules in a session of
+its own, since extraction drops the router's patch shapes from the database
+that it reads. It then times the database on that SPEF at SS and FF, in the
+shift mode in one session and in the functional mode in another, which also
+repairs. The SDC is read after the SPEF, so that the port budgets count from
+the extracted clock arrivals of the round's own tree, and the SPEF is read
+again after the SDC, whose port loads come later. In release 1.0 the SDC was
+read before the SPEF and before the ECO moved any clock buffer, and a clean
+rebuild of its commit passed the ECO's own reading at +0.8 ps while sign-off
+read -9.9 ps on the ``llr_ready`` input, whose reference register had moved.
 
-Before the repair, the ``clk`` leaves are balanced again on the extracted
-wires. The tree stage balances its branches on an estimate of their wires,
+The first round always repairs. From the second round on, a database with
+no endpoint below zero in either mode at either corner ends the stage, and
+after three rounds of repair (``ECO_REPAIR_ROUNDS``) a database that still
+misses stops it, so that no later stage runs on a database that the ECO
+reads as failing. The repair session runs its timer on one thread.
+Setup is repaired by sizing, pin swaps and threshold swaps alone, because
+adding or removing a buffer needs the global routes of its nets, which a
+routed database lacks (``RSZ-0074``). Run 19 stopped on a buffer removal
+there, while only buffering was skipped (``runs/eco_stop_run19.rst``). Hold
+is repaired with buffers, with the scan enable released, so that shift paths
+are repaired too. Both keep a margin of 3 ps for the nets that are drawn
+again, and the next round sees what the new wires did. Only new and resized
+cells are legalised, the others locked. Every net on a new, resized or moved
+cell loses its wires, and so does every kept net whose M1 or M2 wires cross
+a new or moved cell, since those wires lie on the layers of the cells' pins.
+
+Before the first round's repair, the ``clk`` leaves are balanced again on
+the extracted wires. The tree stage balances its branches on an estimate of their wires,
 and routing moves them apart: in run 21 the registers behind the QR unit's
 input clock gate came 22 ps later on average than on the estimate, since
 upper nets of that gate's tree were drawn round by the core's south edge,
@@ -229,14 +257,16 @@ run 22 it removed 17 and added 16, and the skew went from 100.2 ps before
 the ECO to 60.0 ps at sign-off (``runs/signoff_run22.rst``).
 
 The detailed router then runs in a session of its own, which holds no timing
-data, on the nets that lost their wires, for 16 iterations a round
-(``ECO_ROUTE_ITERATIONS``). If markers remain after a round, the nets in them
+data, on the nets that lost their wires, for 16 iterations a pass
+(``ECO_ROUTE_ITERATIONS``). If markers remain after a pass, the nets in them
 lose their wires too, get their guides back and are routed again, for at most
-three rounds (``ECO_ROUTE_ROUNDS``), and the stage fails if markers are left.
-A round is kept short because a marker held by a kept net, which has no
-guides, is cleared only by the next round: in run 20 the first round held 4
+three passes (``ECO_ROUTE_ROUNDS``), and the stage fails if markers are left.
+A pass is kept short because a marker held by a kept net, which has no
+guides, is cleared only by the next pass: in run 20 the first round held 4
 such markers from iteration 5 to 31, and the wider rip-ups of the later
-iterations raised them to 261 by iteration 64. A session that stops on a pin
+iterations raised them to 261 by iteration 64. The session gives every net
+its guides back before it writes the database, so that the next round's
+incremental global route starts from them. A session that stops on a pin
 without an access point (``DRT-1231``), as run 20's did on the scan enable of
 a flip-flop that the ECO did not touch, is started again with that pin's net
 drawn again too, for at most three sessions (``ECO_ROUTE_SESSIONS``). On run 15's database the repair made about 90

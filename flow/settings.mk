@@ -110,11 +110,12 @@ ECO_HOLD_MARGIN_PS = 3
 # ECO_CLOCK_STEP_PS (24.4 ps a buffer in the leaf balancing of run 21).
 ECO_CLOCK_WINDOW_PS = 60
 ECO_CLOCK_STEP_PS = 25
-# each round of the ECO's router ends after ECO_ROUTE_ITERATIONS iterations.
-# In run 20 the first round held its fewest markers (4, on a kept net) from
-# iteration 5 to 31, and the wider rip-ups of the later iterations raised
-# them to 261 by iteration 64. A marker held by a kept net is cleared by the
-# next round, which draws that net again.
+# each pass of the ECO's router ends after ECO_ROUTE_ITERATIONS iterations,
+# and ECO_ROUTE_ROUNDS passes are allowed. In run 20 the first pass held its
+# fewest markers (4, on a kept net) from iteration 5 to 31, and the wider
+# rip-ups of the later iterations raised them to 261 by iteration 64. A
+# marker held by a kept net is cleared by the next pass, which draws that
+# net again.
 ECO_ROUTE_ITERATIONS = 16
 ECO_ROUTE_ROUNDS = 3
 # sessions of the ECO's router: a session that stops on a pin without an
