@@ -682,8 +682,25 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) / 1.0}] -verbose
 set_case_analysis 0 [get_ports scan_en]
 legalise_changed $tree_cells
+
+# no mirroring here. optimize_mirroring takes its candidates in the order of
+# a hash table keyed by the nets' addresses, and the chained delay buffers of
+# the tree give it many nets of equal length, whose order that table decides.
+# On one legalised database it mirrored 29,545 to 29,547 cells, depending on
+# the session's memory layout, and two builds then parted at global routing.
 check_placement -verbose
 global_connect
+check_supplies cts
+check_constrained cts
 
-# mirroring follows in flow/mirror.tcl, in a session of its own
-write_checkpoint cts_legal
+write_checkpoint cts
+
+# reports
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $build/cts.skew.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/cts.timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $build/cts.hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
