@@ -177,15 +177,14 @@ hold repair, so that the shift paths get their hold buffers too. The same
 repair runs again on the parasitics of global routing, inside an incremental
 global route.
 
-After the repair at the tree stage, cells are mirrored where that shortens
-their nets (``optimize_mirroring``), in a session of its own that reads the
-legalised database (``flow/mirror.tcl``, on one thread). The command takes
-its candidates in the order of a hash table keyed by the nets' addresses,
-and nets of equal length keep that order. Inside the tree stage those
-addresses depend on what the timer's threads allocated before, and runs 20,
-21 and 22 mirrored 29,545, 29,547 and 29,546 cells of one database, so that
-their global routes parted (``runs/repeatable_builds.rst``). Read afresh,
-the database gives the same mirroring in every build.
+Cells are not mirrored after the tree stage's repair. OpenROAD's
+``optimize_mirroring`` takes its candidates in the order of a hash table
+keyed by the nets' addresses, and nets of equal length keep that order. The
+tree's chained delay buffers give it many such nets, and on one legalised
+database it mirrored 29,545, 29,546 or 29,547 cells, depending on the
+session's memory layout, so that two builds of one commit parted at global
+routing (``runs/repeatable_builds.rst``). The placement stage still mirrors
+its cells, and five builds gave the same placed database there.
 
 After each repair only the new and resized cells are legalised, with every
 other cell locked in place. In run 14 the legalisation after the repair at

@@ -65,25 +65,44 @@ address of each net (``OptimizeMirroring`` in OpenROAD's ``dpl`` module,
 whose ``NetBoxMap`` is an ``unordered_map`` of ``dbNet*``) and sorts them by
 net length with an unstable sort, so nets of equal length keep the table's
 order. It then flips cells one after another, each decision on the boxes
-that the earlier flips left. The three runs show that this order changes
-from run to run inside the tree stage, where the nets' addresses follow
-the session's earlier allocations and releases, which the timer's four
-threads share.
+that the earlier flips left. The tree's chained delay buffers (989 leaf and
+245 branch delay buffers, each chain stacked at one spot) give it many nets
+of equal length, and every cell that differed between runs 20, 21 and 22
+is such a buffer.
 
-Read from a file, the database is laid out by one thread in a fixed order.
-Run 22's ``cts.odb`` was mirrored again in six sessions of their own, three
-of them with address randomisation off (``setarch -R``), and all six wrote
-the same DEF (4,849 cells mirrored, 453,747.9 um after).
+Runs 23 and 24
+--------------
+
+The first fix tried was to mirror in a session of its own that read the
+legalised database from a file on one thread (78c101d). Two builds of the
+tree stage from run 22's ``clone.odb`` gave byte-equal databases, and so
+did six sessions that mirrored run 22's ``cts.odb`` again. Runs 23 and 24,
+``make signoff`` of 78c101d from empty build folders side by side, then
+wrote byte-equal databases from ``synth.v`` to ``cts_legal.odb``, the
+legalised tree, and parted in the mirroring session that read it::
+
+   run 23: [INFO DPL-0020] Mirrored 29545 instances   [INFO DPL-0022] HPWL after 453889.9 u
+   run 24: [INFO DPL-0020] Mirrored 29546 instances   [INFO DPL-0022] HPWL after 453890.3 u
+
+Their ``cts.odb`` files differ in the orientation of five leaf delay
+buffers (``clock_delay437``, ``471``, ``533``, ``534`` and ``835``).
+Both were stopped in global routing. Run 23's ``cts_legal.odb`` was then
+mirrored in six further sessions of one command line, three of them with
+address randomisation off (``setarch -R``): the three with it on mirrored
+29,547 cells each and the three with it off 29,546, each three writing
+equal DEFs. The outcome therefore follows the session's memory layout,
+which the environment, the paths and the address randomisation of each
+start decide, and no flow setting fixes it.
 
 Fix
 ---
 
-The tree stage now ends by writing its legalised database
-(``cts_legal.odb``), and ``flow/mirror.tcl`` reads it in a session of its
-own on one thread, mirrors, checks and writes ``cts.odb``. Two builds of
-the tree stage from run 22's ``clone.odb`` with this flow, side by side,
-mirrored 29,546 cells each and wrote byte-equal ``cts_legal.odb`` and
-``cts.odb`` files.
+The tree stage no longer mirrors (09f248a). It ends on the legalised
+database, which four builds wrote byte-equal (two trials and runs 23 and
+24). The placement stage still runs ``optimize_mirroring``, on a database
+without delay chains, and runs 20 to 24 wrote the same ``place.odb``
+(25,906 cells mirrored in each). That is evidence, not proof: the same
+command can still part two builds there.
 
 Threads in the route stage
 --------------------------
@@ -106,4 +125,4 @@ The ECO's repair session also times on one thread. Make restarts a stage
 from its input database, never from a checkpoint inside it, so a stopped
 run that is started again redoes the whole stage that it was in.
 
-Two builds of the fixed flow are recorded in ``runs/signoff_run23.rst``.
+Runs 25 and 26, two builds of 09f248a, are recorded in ``runs/signoff_run25.rst``.

@@ -26,3 +26,5 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 21-eco,clock_skew_run21,the ECO of 57becc0 on a copy of the routed database of run 21 (42f0abe),4,83172,ECO (not filled; figures from the ECO's report; clk register skew 62.9 ps),timing-driven,+3.8,0.0,+4.5,0,0 (ECO router),43112,
 22,signoff_run22,57becc0 (make signoff from a clean checkout with an empty build folder; one start),4,83172,GDS and whole sign-off (SIGNOFF PASS; every own check passes; clk register skew 60.0 ps),timing-driven,+3.0,0.0,+1.7,0,0 (router),43112,56.91
 22-eco2,eco_rounds_run22,the ECO of 78c101d on a copy of the routed database of run 22 (57becc0),4,83172,ECO (not filled; figures from the ECO's round 2; clk register skew 60.0 ps),timing-driven,+3.0,0.0,+1.4,0,0 (ECO router),43112,
+23,repeatable_builds,78c101d (make signoff from a clean checkout with an empty build folder; beside run 24),4,83172,global route (stopped: the tree stage's mirroring parted from run 24),timing-driven,,,,,,43112,
+24,repeatable_builds,78c101d (make signoff from a clean checkout with an empty build folder; beside run 23),4,83172,global route (stopped: the tree stage's mirroring parted from run 23),timing-driven,,,,,,43112,
