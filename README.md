@@ -15,6 +15,18 @@ is release 1.0, built from 57becc0; the release verdict (`signoff run
 which differs from 57becc0 in records and documents only
 (`runs/release_1_0.rst`).
 
+A clean rebuild of release 1.0's commit did not repeat run 22: it gave
+SIGNOFF FAIL on slack (-9.9 ps of setup on the `llr_ready` input, -6.0 ps
+of hold at a grid SRAM input). The clock-tree stage ended with
+`optimize_mirroring`, whose result depends on the session's memory layout,
+so two builds of one commit mirrored different cells and parted at global
+routing; and the ECO judged its result with port references from before
+its own clock changes (`runs/repeatable_builds.rst`). From 09f248a the
+tree stage no longer mirrors and the ECO repeats its repair on extracted
+timing in both modes until nothing misses. Release 1.0.1 is to be the
+database of run 25, a build of 09f248a, with run 26 built beside it as the
+check that two builds agree (`runs/signoff_run25.rst`).
+
 ![routed layout](runs/route_run22.png)
 
 The picture is the routed four-lane block of run 22 (macros, standard cells
@@ -100,11 +112,18 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
 Open:
 
-- Global routing with its repair does not always repeat: runs 20, 21 and 22
-  built the same clock-tree database on the same thread counts, and the
-  repair ended at +6.4, +1.0 and +6.4 ps of setup after legalisation (runs
-  20 and 22 gave the same figures through global routing), so two runs of
-  one commit can differ from global routing on. The cause was not found.
+- Release 1.0.1. Runs 25 and 26, two builds of 09f248a from empty build
+  folders side by side, wrote byte-equal databases from synthesis to
+  detailed routing and the same ECO figures as far as they are recorded in
+  `runs/signoff_run25.rst`; their sign-off verdicts and the release
+  verdict are not recorded yet.
+- The placement stage still runs `optimize_mirroring`. Runs 20 to 26 wrote
+  the same placed database, but the command orders nets of equal length by
+  their addresses there too (`runs/repeatable_builds.rst`).
+- Without the mirroring at the end of the tree stage, the estimated setup
+  slack there is -15.2 ps instead of run 22's +5.6 ps, and global routing
+  draws 2.1% more wire; the ECO repairs what remains. A mirroring step that
+  does not depend on memory addresses would win this back.
 - The hold slack at FF is +1.7 ps in run 22 (+3.4 ps in run 21). The ECO
   repairs hold with a margin of 3 ps before the changed nets are drawn
   again, and its report after routing read +1.7 ps.
