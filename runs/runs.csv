@@ -28,3 +28,7 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 22-eco2,eco_rounds_run22,the ECO of 78c101d on a copy of the routed database of run 22 (57becc0),4,83172,ECO (not filled; figures from the ECO's round 2; clk register skew 60.0 ps),timing-driven,+3.0,0.0,+1.4,0,0 (ECO router),43112,
 23,repeatable_builds,78c101d (make signoff from a clean checkout with an empty build folder; beside run 24),4,83172,global route (stopped: the tree stage's mirroring parted from run 24),timing-driven,,,,,,43112,
 24,repeatable_builds,78c101d (make signoff from a clean checkout with an empty build folder; beside run 23),4,83172,global route (stopped: the tree stage's mirroring parted from run 23),timing-driven,,,,,,43112,
+25,signoff_run25,09f248a (make signoff from a clean checkout with an empty build folder; beside run 26),4,83172,hand-off views (cut off by a machine shutdown),timing-driven,3.3,,3.1,,0,43112,
+26,signoff_run25,09f248a (make signoff from a clean checkout with an empty build folder; beside run 25),4,83172,hand-off views (cut off by a machine shutdown),timing-driven,3.3,,3.1,,0,43112,
+27,signoff_run27,09f248a (make signoff with --record from a clean checkout with an empty build folder; beside run 28),4,83172,sign-off (SIGNOFF FAIL: electrical; 24 slew pins over at SS on u_qr_unit/net6042),timing-driven,3.3,,3.1,,0,43112,
+28,signoff_run27,09f248a (make signoff from a clean checkout with an empty build folder; beside run 27),4,83172,sign-off (SIGNOFF FAIL: electrical; the same as run 27),timing-driven,3.3,,3.1,,0,43112,

@@ -23,9 +23,13 @@ so two builds of one commit mirrored different cells and parted at global
 routing; and the ECO judged its result with port references from before
 its own clock changes (`runs/repeatable_builds.rst`). From 09f248a the
 tree stage no longer mirrors and the ECO repeats its repair on extracted
-timing in both modes until nothing misses. Release 1.0.1 is to be the
-database of run 25, a build of 09f248a, with run 26 built beside it as the
-check that two builds agree (`runs/signoff_run25.rst`).
+timing in both modes until nothing misses. Two builds of 09f248a side by
+side, runs 27 and 28, wrote byte-equal databases at every stage and gave
+the same verdict, but it is SIGNOFF FAIL on electrical: 24 pins of one
+79-load net in the QR unit have 337.7 ps of slew at SS against the limit
+of 320 ps, which the ECO's rounds do not check (`runs/signoff_run27.rst`).
+Release 1.0.1 is therefore not released; release 1.0 stays the signed-off
+database.
 
 ![routed layout](runs/route_run22.png)
 
@@ -112,12 +116,16 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
 Open:
 
-- Release 1.0.1. Runs 25 and 26, two builds of 09f248a from empty build
-  folders side by side, wrote byte-equal databases from synthesis to
-  detailed routing and the same ECO figures as far as they are recorded in
-  `runs/signoff_run25.rst`; their sign-off verdicts and the release
-  verdict are not recorded yet.
-- The placement stage still runs `optimize_mirroring`. Runs 20 to 26 wrote
+- Release 1.0.1. Runs 27 and 28, two builds of 09f248a from empty build
+  folders side by side, agree byte for byte from synthesis to the final
+  database, and both give SIGNOFF FAIL on electrical: `u_qr_unit/net6042`
+  (79 loads on one `BUFx10`) is over the slew limit at 24 pins after
+  extraction. The route stage repairs slew on the global router's estimate
+  only, the ECO's rounds check setup and hold but not slew or capacitance,
+  and the finish stage writes the miss to its electrical report without
+  stopping (`runs/signoff_run27.rst`). Runs 25 and 26 were cut off before
+  sign-off by a machine shutdown.
+- The placement stage still runs `optimize_mirroring`. Runs 20 to 28 wrote
   the same placed database, but the command orders nets of equal length by
   their addresses there too (`runs/repeatable_builds.rst`).
 - Without the mirroring at the end of the tree stage, the estimated setup
