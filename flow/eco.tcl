@@ -109,6 +109,17 @@ proc timing_misses {mode} {
     return $misses
 }
 
+# the count of electrical violations at both corners, with the violators
+# listed in the log
+proc electrical_violations {} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    set fanout [sta::max_fanout_violation_count]
+    puts "electrical violations: slew $slew, capacitance $cap, fanout $fanout"
+    expr {$slew + $cap + $fanout}
+}
+
 proc write_result {text} {
     set file [open $::env(ECO_RESULT) w]
     puts $file $text
@@ -418,10 +429,14 @@ if {$part eq "repair"} {
     foreach {name worst count} $misses {
         incr failing $count
     }
+    # pins over Liberty's slew and capacitance limits and drivers over their
+    # fanout limit, on the extracted wires at either corner
+    set electrical [electrical_violations]
+    incr failing $electrical
     set arrivals [concat {*}[dict values [clock_register_leaves]]]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest [tcl::mathfunc::max {*}$arrivals]
-    puts [format "round %d: clk registers at %.1f to %.1f ps at SS, skew %.1f ps; %d failing endpoints in all" \
+    puts [format "round %d: clk registers at %.1f to %.1f ps at SS, skew %.1f ps; %d failing endpoints and electrical violations in all" \
         $round $earliest $latest [expr {$latest - $earliest}] $failing]
     if {$round > 1 && $failing == 0} {
         write_result clean
@@ -446,6 +461,10 @@ if {$part eq "repair"} {
     if {$round == 1} {
         balance_clock_leaves $::env(ECO_CLOCK_WINDOW_PS) $::env(ECO_CLOCK_STEP_PS)
     }
+    # slew and capacitance are repaired first, with a margin for the nets
+    # that are drawn again. repair_design buffers on the Steiner trees of
+    # the pins, not on the global routes, which the routed database lacks.
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CAP_MARGIN_PCT)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_passes 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)

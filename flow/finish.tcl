@@ -43,6 +43,9 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $build/final.hold.rpt
 report_checks -path_delay max -corner slow -format summary -group_path_count 5000 > $build/final.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final.electrical.rpt
+set electrical [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+puts "electrical violations: $electrical"
 report_clock_skew -digits 1 > $build/final.skew.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -57,3 +60,10 @@ gui::show {
     gui::fit
     save_image -width 2400 $::build/final.png
 } false
+
+# a pin over a limit stops the flow here, with the reports and the picture
+# written and the database taken away, so that no view is made from it
+if {[lindex $electrical 1] + [lindex $electrical 3] + [lindex $electrical 5] > 0} {
+    file delete $build/final.odb
+    error "electrical violations on the extracted wires ($electrical), see $build/final.electrical.rpt"
+}

@@ -103,6 +103,11 @@ ROUTE_ITERATIONS = 64
 ECO_THREADS = 8
 ECO_SETUP_MARGIN_PS = 3
 ECO_HOLD_MARGIN_PS = 3
+# slew and capacitance are repaired on the extracted wires with these margins
+# (runs 27 and 28 missed the slew limit on one net whose repair ran only on
+# the global-route estimate)
+ECO_SLEW_MARGIN_PCT = 10
+ECO_CAP_MARGIN_PCT = 10
 # the clk leaves are brought into a window of ECO_CLOCK_WINDOW_PS by their
 # extracted arrivals at the slow corner, against the limit of 80 ps on the
 # register skew, which leaves 20 ps for the nets drawn again. A delay buffer
