@@ -32,3 +32,5 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 26,signoff_run25,09f248a (make signoff from a clean checkout with an empty build folder; beside run 25),4,83172,hand-off views (cut off by a machine shutdown),timing-driven,3.3,,3.1,,0,43112,
 27,signoff_run27,09f248a (make signoff with --record from a clean checkout with an empty build folder; beside run 28),4,83172,sign-off (SIGNOFF FAIL: electrical; 24 slew pins over at SS on u_qr_unit/net6042),timing-driven,3.3,,3.1,,0,43112,
 28,signoff_run27,09f248a (make signoff from a clean checkout with an empty build folder; beside run 27),4,83172,sign-off (SIGNOFF FAIL: electrical; the same as run 27),timing-driven,3.3,,3.1,,0,43112,
+29,signoff_run29,2a325a9 (make signoff with --record from a clean checkout with an empty build folder; beside run 30),4,83172,sign-off (SIGNOFF PASS),timing-driven,3.3,,1.3,,0,43112,
+30,signoff_run29,2a325a9 (make signoff from a clean checkout with an empty build folder; beside run 29),4,83172,sign-off (SIGNOFF PASS; record 15 of 15 against release 1.0),timing-driven,3.3,,1.3,,0,43112,
