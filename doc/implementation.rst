@@ -221,8 +221,24 @@ read before the SPEF and before the ECO moved any clock buffer, and a clean
 rebuild of its commit passed the ECO's own reading at +0.8 ps while sign-off
 read -9.9 ps on the ``llr_ready`` input, whose reference register had moved.
 
+Each round also counts the pins over Liberty's slew and capacitance limits
+and the drivers over a fanout limit on the extracted wires at both corners,
+and a pin over a limit is a miss like an endpoint below zero. Runs 27 and 28
+had none below zero after the ECO but failed sign-off on 24 pins of one
+79-load net in the QR unit at 337.7 ps of slew at SS, which the route
+stage's ``repair_design`` had passed on the global router's estimate with
+its 20% margin (``runs/signoff_run27.rst``). The repair therefore starts
+with ``repair_design`` at a margin of 10% (``ECO_SLEW_MARGIN_PCT``,
+``ECO_CAP_MARGIN_PCT``), which buffers on the Steiner trees of the pins
+rather than on the global routes. In run 29 it inserted 4 buffers on 3 nets
+in the first round, and the second round read no pin over a limit
+(``runs/signoff_run29.rst``). The finish stage stops on any pin over a
+limit in its electrical report, with its reports and picture written and
+its database taken away, so that no view is made from it.
+
 The first round always repairs. From the second round on, a database with
-no endpoint below zero in either mode at either corner ends the stage, and
+no endpoint below zero in either mode at either corner and no pin over a
+limit ends the stage, and
 after three rounds of repair (``ECO_REPAIR_ROUNDS``) a database that still
 misses stops it, so that no later stage runs on a database that the ECO
 reads as failing. The repair session runs its timer on one thread.

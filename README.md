@@ -6,83 +6,88 @@ FFT, estimates the 2x2 channel from the DMRS, triangularises it in both column
 orders and enumerates every point of one layer in each candidate lane while it
 slices the other layer exactly, so the max-log LLRs of both layers of 64-QAM or
 256-QAM are exact. The block is a flat ASAP7 design with eight SRAM macros,
-built for 1.0625 GHz at the SS corner. The sign-off command passes run 22's
-database (SIGNOFF PASS, 28 checks), made by one `make signoff` from a clean
-checkout of 57becc0 with an empty build folder, and every one of the
-project's own checks passes on it: the block is signed off. This database
-is release 1.0, built from 57becc0; the release verdict (`signoff run
---release`, SIGNOFF PASS, 29 checks with the record) was taken at 09847dd,
-which differs from 57becc0 in records and documents only
-(`runs/release_1_0.rst`).
+built for 1.0625 GHz at the SS corner. The sign-off command passes run 29's
+database (SIGNOFF PASS, 27 checks), made by one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 2a325a9 with an empty build
+folder and an empty HOME, and every one of the project's own checks passes
+on it: the block is signed off. This database is release 1.0.1, built from
+2a325a9; the release verdict (`signoff run --release`, SIGNOFF PASS, 29
+checks with the record) was taken at df3db67, which differs from 2a325a9 in records and documents only
+(`runs/release_1_0_1.rst`). Run 30, a second build of 2a325a9 beside run 29
+from its own empty build folder, wrote the same databases byte for byte
+and gave SIGNOFF PASS with 28 checks, the record of release 1.0 among them
+(`runs/signoff_run29.rst`).
 
-A clean rebuild of release 1.0's commit did not repeat run 22: it gave
-SIGNOFF FAIL on slack (-9.9 ps of setup on the `llr_ready` input, -6.0 ps
-of hold at a grid SRAM input). The clock-tree stage ended with
-`optimize_mirroring`, whose result depends on the session's memory layout,
-so two builds of one commit mirrored different cells and parted at global
-routing; and the ECO judged its result with port references from before
-its own clock changes (`runs/repeatable_builds.rst`). From 09f248a the
-tree stage no longer mirrors and the ECO repeats its repair on extracted
-timing in both modes until nothing misses. Two builds of 09f248a side by
-side, runs 27 and 28, wrote byte-equal databases at every stage and gave
-the same verdict, but it is SIGNOFF FAIL on electrical: 24 pins of one
-79-load net in the QR unit have 337.7 ps of slew at SS against the limit
-of 320 ps, which the ECO's rounds do not check (`runs/signoff_run27.rst`).
-Release 1.0.1 is therefore not released; release 1.0 stays the signed-off
-database.
+Release 1.0 is run 22's database, built from 57becc0, with its verdict
+taken at 09847dd (`runs/release_1_0.rst`). A clean rebuild of 57becc0 did
+not repeat run 22: it gave SIGNOFF FAIL on slack (-9.9 ps of setup on the
+`llr_ready` input, -6.0 ps of hold at a grid SRAM input), because the
+clock-tree stage ended with `optimize_mirroring`, whose result depends on
+the session's memory layout, so that two builds of one commit mirrored
+different cells and parted at global routing, and because the ECO judged
+its result with port references from before its own clock changes
+(`runs/repeatable_builds.rst`). Release 1.0.1 builds without that
+mirroring, with an ECO that repeats its repair on extracted timing in both
+modes until no endpoint misses and no pin is over a slew, capacitance or
+fanout limit, and with a finish stage that stops on any such pin. Runs 27
+and 28 (09f248a, before the electrical check) repeated each other byte for
+byte but failed sign-off on the slew of one 79-load net in the QR unit
+(`runs/signoff_run27.rst`).
 
-![routed layout](runs/route_run22.png)
+![routed layout](runs/route_run29.png)
 
-The picture is the routed four-lane block of run 22 (macros, standard cells
+The picture is the routed four-lane block of run 29 (macros, standard cells
 and signal wires, without the power grid).
 
 ## Targets and results
 
-Every figure below is from run 22 (`runs/signoff_run22.rst`), `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 57becc0 with an empty build
-folder, run once without a stop, unless the row says otherwise.
-`runs/signoff.csv` is the record that this run's `signoff run --record`
-wrote. The commits after 57becc0 change records, documents and
-`signoff/pending` only, nothing that the build reads.
+Every figure below is from run 29 (`runs/signoff_run29.rst`), `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 2a325a9 with an empty build
+folder, run once without a stop, unless the row says otherwise; run 30 gave
+the same figures. `runs/signoff.csv` is the record that this run's `signoff
+run --record` wrote. The commits after 2a325a9 change records and documents
+only, nothing that the build reads.
 
-| target | specification | measured in run 22 | check |
+| target | specification | measured in run 29 | check |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults and record not applicable) | sign-off |
-| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +3.0 ps at SS, +121.9 ps at TT, +168.7 ps at FF | sign-off `slack` |
-| hold at SS and FF | hold slack of 0 or more | +10.7 ps at SS, +1.7 ps at FF | sign-off `slack` |
-| scan shift at 100 MHz | setup and hold of 0 or more | +4,669.8 ps of setup, +1.7 ps of hold at FF | sign-off `slack` |
-| clock skew | at most 80 ps | clk registers 60.0 ps at SS, 56.4 ps at FF; aclk 5.6 ps at SS (sign-off's own skew figure: 57.0 ps) | `make check-layout` |
-| port register skew | within 47.1 ps of the mean port arrival | 23.8 ps (clk), 2.1 ps (aclk) at SS | sign-off `clocks` |
-| clock-pin slew at TT | at most 60 ps | 36.0 ps, 0 of 11,106 pins over | sign-off `clocks` |
-| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 299.4 ps at SS | sign-off `electrical` |
-| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.49% (17.5 mV) on VDD, 1.75% on VSS | sign-off `ir` |
-| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes (66,936 markers in 18 stock rules), and pass | sign-off `drc`, `lvs` |
-| RTL against the final netlist | equivalent | pass: 11,280 of 11,393 register next states and all 1,364 SRAM inputs proved; 113 of 35,240 compare points rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (lock, frozen, antenna, rebuilt, levels, faults and record not applicable); run 30 also passed record, 15 of 15 against release 1.0 | sign-off |
+| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +3.3 ps at SS, +118.2 ps at TT, +165.6 ps at FF | sign-off `slack` |
+| hold at SS and FF | hold slack of 0 or more | +6.2 ps at SS, +1.3 ps at FF | sign-off `slack` |
+| scan shift at 100 MHz | setup and hold of 0 or more | +4,661.8 ps of setup at SS, +1.3 ps of hold at FF | sign-off `slack` |
+| clock skew | at most 80 ps | clk registers 59.1 ps at SS, 58.3 ps at FF; aclk 3.9 ps at SS (sign-off's own skew figure: 55.6 ps) | `make check-layout` |
+| port register skew | within 47.1 ps of the mean port arrival | 22.6 ps (clk), 1.7 ps (aclk) at SS | sign-off `clocks` |
+| clock-pin slew at TT | at most 60 ps | 39.1 ps, 0 of 11,106 pins over | sign-off `clocks` |
+| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 280.7 ps at SS and 287.9 ps at FF | sign-off `electrical` |
+| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.72% (19.0 mV) on VDD, 1.87% on VSS | sign-off `ir` |
+| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes (68,324 markers in 18 stock rules), and pass | sign-off `drc`, `lvs` |
+| RTL against the final netlist | equivalent | pass: 11,285 of 11,393 register next states and all 1,364 SRAM inputs proved; 108 of 35,240 compare points rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
 | operand fanout after cloning | at most 24 loads | 24 at most (840 registers, 64 clones) | `make check-layout` |
-| scan shift through every chain | no wrong or unknown bit | 16 chains of 720 or 721 and 239 flops, 0 wrong or unknown bits in 1,233 shift cycles | `make scan-shift` |
+| scan shift through every chain | no wrong or unknown bit | 16 chains of 720 or 721 and 239 flops, 0 wrong or unknown bits | `make scan-shift` |
 | four-state reset | no control output unknown after reset | none unknown from cycle 6 on the final and the synthesized netlist | `make reset-x` |
 | 256-QAM element rate | at most 183 cycles an element | 128 cycles | bench `test=workload` |
 | lane latency | at most 10 cycles, equal to the model | 9 cycles, equal | lane unit test |
-| lane slack by stage | reported for the hand-off | every stage positive, stage 4 lowest at +3.3 ps at SS | `make handoff` |
+| lane slack by stage | reported for the hand-off | every stage positive, stage 1 lowest at +3.3 ps at SS | `make handoff` |
 | size | 82,000 cells, corrected from a first estimate of about 49,000 | 83,172 cells after synthesis | sign-off `size` |
 | die area | at most 44,233 um2, never grows | 44,232 um2 (413.69 x 106.92 um), fixed since RTL freeze | sign-off `goals` |
 | SLVT share | at most 32% of cells | 13.2% routed | `make check-layout` |
-| starting utilisation | 54% | 54.69% at the floorplan, within the own check's 1 point; 56.91% routed | `make check-layout` |
-| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 549,796 um of wire | sign-off `routing` |
-| power at the workload, TT | reported | 81.0 mW, of which 47.9 mW the SRAMs, counted twice (about 57 mW with each SRAM once at 3 mW), clock trees 10.2 mW | sign-off `power` |
+| starting utilisation | 54% | 54.69% at the floorplan, within the own check's 1 point; 56.90% routed | `make check-layout` |
+| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 560,138 um of wire | sign-off `routing` |
+| power at the workload, TT | reported | 81.1 mW, of which 47.9 mW the SRAMs, counted twice (about 57 mW with each SRAM once at 3 mW), clock trees 10.2 mW | sign-off `power` |
 | testbench | every LLR and beat cycle equal to the model | 16 of 16 items pass | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% of both | sign-off `coverage` |
 | mutants | 85% in all, 70% in control logic | 30 of 30, 18 of 20 | sign-off `mutants` |
 
-Run 22 is the first whole run with the ECO's clock leaf balance. Run 21
-(42f0abe) passed the sign-off command, but its clk register skew was 97.5 ps
-at SS: routing had drawn some upper nets of the QR unit's gated clock tree
-round by the core's south edge, and the tree, balanced on an estimate of its
-wires, came apart by up to 37 ps (`runs/clock_skew_run21.rst`). The ECO now
-brings the clock leaves into a window of 60 ps by their extracted arrivals:
-in run 22 it removed 17 leaf delay buffers and added 16, and the skew went
-from 100.2 ps before the ECO to 60.0 ps. Runs 19 and 20 stopped in the ECO
-(`runs/eco_stop_run19.rst`, `runs/eco_route_run20.rst`).
+In run 29 the ECO's first round read -13.8 ps of setup at SS, -6.8 ps of
+hold at FF, a clk register skew of 115.6 ps and 26 pins over the slew limit
+on its extracted database. It inserted 4 buffers on 3 nets for slew,
+brought the clock leaves into a window of 60 ps (17 leaf delay buffers
+removed, 12 added), resized or swapped 26 cells and added one hold buffer,
+and its second round read no miss: +3.3 ps of setup, +1.3 ps of hold at FF,
+0 pins over a limit, skew 59.1 ps. Run 21 (42f0abe) passed the sign-off
+command with a clk register skew of 97.5 ps at SS, since routing had drawn
+some upper nets of the QR unit's gated clock tree round by the core's south
+edge (`runs/clock_skew_run21.rst`); the ECO's clock leaf balance came from
+that run.
 
 ## RTL freeze
 
@@ -108,7 +113,8 @@ testbench with twelve runs against the model at full line and branch
 coverage, the unit testbenches, the constraints for both modes, the flow from
 synthesis to GDS with the ECO, the hand-off views and their check as the top
 would read them (`runs/handoff_run22.rst`), the project's own checks, and
-release 1.0 (`runs/release_1_0.rst`).
+releases 1.0 and 1.0.1 (`runs/release_1_0.rst`,
+`runs/release_1_0_1.rst`).
 The planned size is 82,000 cells, corrected from a first estimate of about
 49,000 after synthesis at four lanes. Three lanes would give 76,969 cells but
 hold `elem_ready` low for 1.53 symbols in every slot after the first at the
@@ -116,15 +122,15 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
 Open:
 
-- Release 1.0.1. Runs 27 and 28, two builds of 09f248a from empty build
-  folders side by side, agree byte for byte from synthesis to the final
-  database, and both give SIGNOFF FAIL on electrical: `u_qr_unit/net6042`
-  (79 loads on one `BUFx10`) is over the slew limit at 24 pins after
-  extraction. The route stage repairs slew on the global router's estimate
-  only, the ECO's rounds check setup and hold but not slew or capacitance,
-  and the finish stage writes the miss to its electrical report without
-  stopping (`runs/signoff_run27.rst`). Runs 25 and 26 were cut off before
-  sign-off by a machine shutdown.
+- Repeatability: two builds of one commit side by side at the pinned
+  thread counts now write the same databases at every stage (runs 27 and
+  28, and runs 29 and 30); the SPEF and GDS files differ only in their
+  date fields. This was shown on one machine; builds on two machines were
+  not compared.
+- The finish stage's log reads -3.9 ps of hold over both corners where the
+  ECO and sign-off read +1.3 ps: it reads the constraints before the
+  extracted parasitics, so its port references differ from sign-off's. Its
+  reports are the flow's own; the line was not traced to a path.
 - The placement stage still runs `optimize_mirroring`. Runs 20 to 28 wrote
   the same placed database, but the command orders nets of equal length by
   their addresses there too (`runs/repeatable_builds.rst`).
@@ -132,9 +138,9 @@ Open:
   slack there is -15.2 ps instead of run 22's +5.6 ps, and global routing
   draws 2.1% more wire; the ECO repairs what remains. A mirroring step that
   does not depend on memory addresses would win this back.
-- The hold slack at FF is +1.7 ps in run 22 (+3.4 ps in run 21). The ECO
+- The hold slack at FF is +1.3 ps in run 29 (+1.7 ps in run 22). The ECO
   repairs hold with a margin of 3 ps before the changed nets are drawn
-  again, and its report after routing read +1.7 ps.
+  again, and its reading after its router was +1.3 ps.
 - The ECO's clock leaf balance works on leaves and leaf delay buffers; the
   tree stage itself still balances on an estimate that routing does not
   keep (`runs/clock_skew_run21.rst`).
