@@ -185,3 +185,107 @@ the model and the RTL.
        with ``elem_first`` sets a sticky missed-slot error, and starts are
        refused until software clears it.
      - Bench run ``test=config``
+
+Clock structure review
+----------------------
+
+The plan for release 1.1's clock structure was checked against the
+requirements, the plan and release 1.0's figures by working concrete cases
+against the floorplan, the Liberty figures and the budgets. The plan was
+corrected as below. No run of the new structure has been made yet, so every
+covering run below is still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - 12
+     - Below a spine fed from the west pin, equal stage counts do not
+       balance. The first and last spine taps are five ``BUFx12f`` stages
+       apart, about 150 ps of cell delay at SS against skew limits of 80 and
+       60 ps, and cells padded in against wire come out about 0.4 of the
+       wire delay early at FF. A clock gate (46 to 76 ps at SS) is also
+       slower than a buffer (24 to 30 ps).
+     - serious
+     - A trunk from the pin to the core centre, then a symmetric H-tree or
+       two-sided fishbone. Leaf drivers are sized to their loads, and any
+       padding left stands at named tap roots and is counted.
+     - Tree stage of the first release 1.1 run: the latest leaf of every
+       branch before padding, at SS and FF. Not yet run.
+   * - 13
+     - The routed tree does not keep its estimate. Release 1.0's tree spread
+       from 43.6 ps after the builder to 100.2 ps extracted. The tree stage
+       already estimates clock wires on M5, but the upper nets are routed on
+       M5 to M7 and some went round the core's south edge in run 21.
+     - serious
+     - A table of estimated against extracted latency for every branch on
+       the first run, and an estimate calibrated from it, or the trunk and
+       taps routed and extracted first and the lower levels balanced on
+       extracted delays.
+     - First release 1.1 run: the table by branch, and a clk register skew
+       of at most 80 ps before the ECO. Not yet run.
+   * - 14
+     - Cloning every gate does not reach the clock power target. Removing
+       933 ``BUFx8`` saves at most 3.9 mW at full toggle, but most of them
+       sat below gates and toggled only while enabled. A copy of a gate
+       clocks a 2.2 fF pin every cycle and the levels above it run ungated,
+       so cloning breaks even only for gates that are on about 90% of the
+       workload.
+     - serious
+     - Only gates with a high enable duty (lanes, LLR unit) are cloned. The
+       expected clock power is summed branch by branch with each gate's
+       duty on the workload before the first run. The targets are 8.0 mW
+       for the clock trees and 79.0 mW for the block, which are targets of
+       the release, not limits of the specification.
+     - Sign-off ``power`` of the release run, beside the branch sum in the
+       implementation chapter. Not yet run.
+   * - 15
+     - Cloning gates in the RTL instead does not help. One gate a lane
+       still drives about 774 registers in 26 to 39 leaf clusters, so its
+       subtree is as deep as before, and the RTL is frozen under a locked
+       testbench.
+     - serious
+     - Where gates are not cloned, the gate stays at its zone's level with
+       a subtree of the same depth and delay as the free subtree beside
+       it. The RTL does not change for the tree.
+     - A trial of the sign-off ``equiv`` and ``rtl`` checks on one cloned
+       gate of the synthesized netlist. Not yet run.
+   * - 16
+     - SRAM input hold moves one for one with where the SRAM clock pin
+       joins the tree. A 25 fF pin on a leaf slows it by 12 to 60 ps.
+     - minor
+     - SRAM clock pins are sinks with a driver of their own, joined where
+       input hold and the read paths are both met. Hold buffers are counted
+       by class.
+     - Hold buffers by class, before and after. Not yet run.
+   * - 17
+     - Matching ``aclk`` at one corner leaves it early at the other, since
+       its delay is cells and the ``clk`` trunk's is largely wire.
+     - minor
+     - ``aclk`` is matched at SS and FF. The 20 ps port offset is already
+       an uncertainty between the clocks in the constraints.
+     - Setup and hold between the clocks at SS and FF, with ideal and
+       driven edges, in the hand-off top check. Not yet run.
+   * - 18
+     - With 95 ps less insertion delay, the port outputs would miss their
+       budgets when timed from the port edge.
+     - rejected
+     - None. The constraints count the port budgets from the mean register
+       arrival, so a lower insertion delay does not move them. The hand-off
+       views and the integration chapter are rebuilt with the new latency.
+     - Sign-off ``sdc`` and ``slack``, and ``make top-check``. Not yet run.
+   * - 19
+     - Two builds of one commit did not repeat. Runs 20 and 22 agreed at
+       global routing (+6.4 ps) and run 21 did not (+1.0 ps), so a gain of
+       2 ps is inside the spread.
+     - minor
+     - The first stage at which two builds part is found and fixed, and
+       release 1.0's flow is built twice for the baseline.
+     - Runs 27 and 28 (09f248a) and runs 29 and 30 (2a325a9): two builds of
+       one commit from empty build folders, byte-equal databases at every
+       stage (``runs/signoff_run27.rst``, ``runs/signoff_run29.rst``).
