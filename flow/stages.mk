@@ -116,7 +116,7 @@ $(VIEWS)/$(TOP)_slow.lane_slack.csv $(VIEWS)/$(TOP)_fast.lane_slack.csv: $(VIEWS
 	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$* LANE_SLACK_CSV=$@ \
 		$(VIEW_OPENROAD) -log $(BUILD)/lane_slack_$*.log scripts/lane_slack.tcl
 
-$(VIEWS)/$(TOP).clones.csv: $(BUILD)/final.odb $(BUILD)/clones.csv scripts/clone_record.py
+$(VIEWS)/$(TOP).clones.csv: $(BUILD)/final.odb $(BUILD)/clones.csv scripts/clone_record.py scripts/odb_loads.py
 	CHECK_DB=$(BUILD)/final.odb CLONE_RECORD=$(BUILD)/clones.csv CLONE_RECORD_OUT=$@ \
 		openroad -python -exit -no_splash scripts/clone_record.py
 

@@ -4,7 +4,8 @@ import os
 import re
 import sys
 
-import odb
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_loads import loads, read_block  # noqa: E402
 
 LIMIT = 24
 GROUPS = ["order_r12_re_products", "order_r12_im_products", "order_r22_products", "order_z1_re", "order_z1_im",
@@ -18,39 +19,11 @@ GROUPS = ["order_r12_re_products", "order_r12_im_products", "order_r22_products"
 REGISTER = re.compile(r"u_lane_zone/(lane\[[0-9]+\]\.candidate_lane|operand_stage)\.(?P<group>(order|operand)_[a-z0-9_]+?)"
                       r"(\[[0-9]+\])*(\$[A-Za-z0-9_]+?)?(?P<clone>_clone[0-9]+)?")
 
-path = os.environ.get("CHECK_DB", "")
-if not os.path.isfile(path):
-    sys.exit(f"FAIL operand fanout: CHECK_DB is '{path}', which is not a file")
-db = odb.dbDatabase.create()
-odb.read_db(db, path)
-block = db.getChip().getBlock()
-if block is None:
-    sys.exit(f"FAIL operand fanout: {path} holds no block")
+path, block = read_block("CHECK_DB", "operand fanout")
 
 
 def is_register(master):
     return master.getName().startswith(("DFF", "SDF"))
-
-
-def is_buffer(master):
-    return master.getName().startswith(("BUF", "HB"))
-
-
-# input pins and ports reached from a net through buffers
-def loads(net, seen):
-    if net is None or net.getId() in seen:
-        return 0
-    seen.add(net.getId())
-    count = len(net.getBTerms())
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
-            continue
-        master = iterm.getInst().getMaster()
-        if is_buffer(master):
-            count += sum(loads(pin.getNet(), seen) for pin in iterm.getInst().getITerms() if pin.isOutputSignal())
-        else:
-            count += 1
-    return count
 
 
 registers = []

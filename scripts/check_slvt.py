@@ -3,19 +3,13 @@
 import os
 import sys
 
-import odb
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_loads import read_block  # noqa: E402
 
 LIMIT = 32.0
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 
-path = os.environ.get("CHECK_DB", "")
-if not os.path.isfile(path):
-    sys.exit(f"FAIL SLVT share: CHECK_DB is '{path}', which is not a file")
-db = odb.dbDatabase.create()
-odb.read_db(db, path)
-block = db.getChip().getBlock()
-if block is None:
-    sys.exit(f"FAIL SLVT share: {path} holds no block")
+path, block = read_block("CHECK_DB", "SLVT share")
 
 
 # logic cells only: tap, fill and decap cells have no function and would

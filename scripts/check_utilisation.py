@@ -5,20 +5,16 @@
 import os
 import sys
 
-import odb
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_loads import read_block  # noqa: E402
 
 TARGET = 54.0
 TOLERANCE = 1.0
 
 
 def load(name):
-    path = os.environ.get(name, "")
-    if not os.path.isfile(path):
-        sys.exit(f"FAIL utilisation: {name} is '{path}', which is not a file")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    block = db.getChip().getBlock()
-    if block is None or block.getCoreArea().area() == 0:
+    path, block = read_block(name, "utilisation")
+    if block.getCoreArea().area() == 0:
         sys.exit(f"FAIL utilisation: {path} holds no block with a core")
     return block
 

@@ -6,33 +6,12 @@ import csv
 import os
 import sys
 
-import odb
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_loads import is_buffer, loads, read_block  # noqa: E402
 
 
 def fail(message):
     sys.exit(f"FAIL clone record: {message}")
-
-
-def is_buffer(master):
-    return master.getName().startswith(("BUF", "HB"))
-
-
-# input pins and ports reached through buffers, the scan link included, as
-# the clone stage and the fanout check count them
-def loads(net, seen):
-    if net is None or net.getId() in seen:
-        return 0
-    seen.add(net.getId())
-    count = len(net.getBTerms())
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
-            continue
-        inst = iterm.getInst()
-        if is_buffer(inst.getMaster()):
-            count += sum(loads(pin.getNet(), seen) for pin in inst.getITerms() if pin.isOutputSignal())
-        else:
-            count += 1
-    return count
 
 
 def driven(inst):
@@ -44,9 +23,7 @@ paths = {name: os.environ.get(name, "") for name in ("CHECK_DB", "CLONE_RECORD",
 for name in ("CHECK_DB", "CLONE_RECORD"):
     if not os.path.isfile(paths[name]):
         fail(f"{name} is '{paths[name]}', which is not a file")
-db = odb.dbDatabase.create()
-odb.read_db(db, paths["CHECK_DB"])
-block = db.getChip().getBlock()
+path, block = read_block("CHECK_DB", "clone record")
 
 with open(paths["CLONE_RECORD"], newline="") as source:
     stage = list(csv.DictReader(source))
