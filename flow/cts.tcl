@@ -443,6 +443,19 @@ proc branch_arrivals {} {
     return $latest
 }
 
+# the arrivals after a round's delay buffers are legalised, and the delay
+# that a buffer added on average, for the next round's count
+proc settle_delays {moved measure added} {
+    detailed_placement
+    estimate_parasitics -placement
+    set now [$measure]
+    set gained 0.0
+    dict for {key entry} $moved {
+        set gained [expr {$gained + [dict get $now $key] - [lindex $entry 0]}]
+    }
+    list $now [expr {max(5.0, $gained / $added)}]
+}
+
 # the target stays that of the built tree, so that a branch that overshoots
 # by part of a buffer does not move it
 set means [branch_arrivals]
@@ -473,15 +486,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {![dict size $moved]} {
         break
     }
-    detailed_placement
-    estimate_parasitics -placement
-    set now [branch_arrivals]
-    set gained 0.0
-    dict for {name mean} $moved {
-        set gained [expr {$gained + [dict get $now $name] - $mean}]
-    }
-    set step [expr {max(5.0, $gained / $added_now)}]
-    set means $now
+    lassign [settle_delays $moved branch_arrivals $added_now] means step
     puts [format "branch round %d: %d branches delayed by %d buffers, %.1f ps a buffer, latest leaves %.1f to %.1f ps" \
         $round [dict size $moved] $added_now $step [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 }
@@ -563,16 +568,7 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
 
-    # the delay a buffer added, on legal places, for the next round's count
-    detailed_placement
-    estimate_parasitics -placement
-    set now [clock_leaves]
-    set gained 0.0
-    dict for {net entry} $moved {
-        set gained [expr {$gained + [dict get $now $net] - [lindex $entry 0]}]
-    }
-    set step [expr {max(5.0, $gained / $added_now)}]
-    set means $now
+    lassign [settle_delays $moved clock_leaves $added_now] means step
     lassign [latest_leaf $means] latest_net now_latest
     puts [format "round %d: %d leaves delayed by %d buffers, %.1f ps a buffer, mean arrivals %.1f to %.1f ps, latest on %s" \
         $round [dict size $moved] $added_now $step [tcl::mathfunc::min {*}[dict values $means]] $now_latest [$latest_net getName]]
