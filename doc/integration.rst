@@ -4,7 +4,7 @@ Integration
 Gimhaero-MLD is delivered as a hardened flat block of 413.694 x 106.92 um
 for the modem top, one instance for each sidelink component carrier. This
 chapter gives what the top must provide and what it receives. Every figure is
-from the routed layout of run 22, and the run record of the hand-off views
+from the routed layout of run 29, and the run record of the hand-off views
 shows how each was obtained. Figures that rest on the SRAMs' typical timing
 view, derated by 10% each way at both corners, or on their power figure of
 3 mW are marked as estimates.
@@ -26,12 +26,12 @@ paths within one clock: 48 ps for setup and 28 ps for hold, against 28 ps and
 
 The block's constraints drive every input, the clock ports included, with a
 ``BUFx2_ASAP7_75t_R``. The ``clk`` pin drives one ``BUFx12f`` beside it and
-takes 2.50 fF at SS (2.96 fF at FF), so the drive moves the ``clk`` tree by
-14.4 ps at SS. The ``aclk`` pin takes 0.90 fF. The insertion delays below are
-the mean arrivals at the registers of each tree, with the constraints' drive
-and from an ideal edge at the port.
+takes 2.49 fF at SS (2.94 fF at FF), so the drive moves the ``clk`` tree by
+14.3 ps at SS. The ``aclk`` pin takes 0.79 fF at SS. The insertion delays
+below are the mean arrivals at the registers of each tree, with the
+constraints' drive and from an ideal edge at the port.
 
-.. list-table:: Mean register arrival in ps (run 22)
+.. list-table:: Mean register arrival in ps (run 29)
    :header-rows: 1
 
    * - clock
@@ -40,31 +40,31 @@ and from an ideal edge at the port.
      - FF
    * - ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - 508.9
-     - 315.1
+     - 512.8
+     - 317.6
    * - ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - 532.0
-     - 309.3
+     - 532.7
+     - 309.8
    * - ``clk``
      - ideal edge
-     - 494.5
-     - 308.4
+     - 498.5
+     - 310.9
    * - ``aclk``
      - ideal edge
-     - 525.4
-     - 306.3
+     - 526.8
+     - 307.1
 
 The paths between the two clocks are closed for the constraints' drive and
 for an ideal edge at both ports. The hold slack from ``clk`` to ``aclk`` is
-the smallest: +34.4 ps at SS and +7.4 ps at FF with an ideal edge, against
-+39.5 and +9.9 ps with the drive. A stronger driver than the constraints'
+the smallest: +34.0 ps at SS and +9.1 ps at FF with an ideal edge, against
++39.6 and +11.9 ps with the drive. A stronger driver than the constraints'
 ``BUFx2_ASAP7_75t_R`` moves the ``clk`` registers earlier against the
 ``aclk`` registers, so a top that drives the clock ports harder than an
 ideal edge allows, or from far away, must time the crossings again flat with
 its own drive.
 
-.. list-table:: Worst register paths between the clocks in ps (run 22)
+.. list-table:: Worst register paths between the clocks in ps (run 29)
    :header-rows: 1
 
    * - paths
@@ -75,28 +75,28 @@ its own drive.
      - hold FF
    * - ``clk`` to ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - +156.0
-     - +39.5
-     - +416.4
-     - +9.9
+     - +148.1
+     - +39.6
+     - +431.8
+     - +11.9
    * - ``aclk`` to ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - +126.8
-     - +112.3
-     - +475.9
-     - +21.5
+     - +131.6
+     - +112.2
+     - +484.9
+     - +21.4
    * - ``clk`` to ``aclk``
      - ideal edge
-     - +166.6
-     - +34.4
-     - +421.2
-     - +7.4
+     - +159.2
+     - +34.0
+     - +436.8
+     - +9.1
    * - ``aclk`` to ``clk``
      - ideal edge
-     - +121.7
-     - +122.9
-     - +473.3
-     - +26.3
+     - +126.0
+     - +123.3
+     - +482.1
+     - +26.4
 
 Resets
 ------
@@ -190,11 +190,11 @@ SPEF and one corner a session, is given below with the slack that the top
 reads from the Liberty views for the same budgets, its registers clocked at
 the block's mean register arrival. At SS the views read the inputs up to
 88 ps better for setup, the outputs up to 15 ps worse for setup, and every
-port up to 234 ps better for hold, mainly because the block counts each
+port up to 247 ps better for hold, mainly because the block counts each
 budget from the derated arrival of the register nearest the mean rather than
 from the mean itself. The block's figures are the ones to meet.
 
-.. list-table:: Worst port slack in ps, setup / hold (run 22)
+.. list-table:: Worst port slack in ps, setup / hold (run 29)
    :header-rows: 1
 
    * - interface
@@ -203,35 +203,35 @@ from the mean itself. The block's figures are the ones to meet.
      - block FF
      - views FF
    * - element inputs
-     - 45.0 / 46.9
-     - 127.9 / 110.8
-     - 228.9 / 12.7
-     - 277.8 / 52.2
+     - 54.1 / 37.7
+     - 136.3 / 101.9
+     - 238.0 / 6.9
+     - 285.9 / 45.4
    * - ``elem_ready``
-     - 137.8 / 228.2
-     - 135.7 / 315.7
-     - 293.5 / 131.1
-     - 292.1 / 175.0
+     - 184.0 / 228.3
+     - 180.0 / 281.3
+     - 324.8 / 128.1
+     - 322.5 / 156.5
    * - ``llr_ready``
-     - 13.2 / 71.5
-     - 96.4 / 138.7
-     - 168.7 / 25.5
-     - 218.8 / 69.2
+     - 10.6 / 81.3
+     - 93.9 / 146.1
+     - 165.6 / 30.5
+     - 215.1 / 73.2
    * - LLR outputs
-     - 101.3 / 81.1
-     - 97.1 / 108.0
-     - 226.8 / 40.8
-     - 226.4 / 54.6
+     - 127.4 / 78.4
+     - 122.4 / 105.7
+     - 252.8 / 38.0
+     - 251.8 / 52.3
    * - register inputs
-     - 478.9 / 53.3
-     - 567.1 / 115.8
-     - 765.4 / 14.5
-     - 814.5 / 49.6
+     - 479.6 / 51.5
+     - 567.8 / 114.8
+     - 767.9 / 13.9
+     - 816.9 / 49.2
    * - register outputs and ``irq``
-     - 710.0 / 96.2
-     - 714.1 / 123.1
-     - 906.4 / 45.5
-     - 908.2 / 59.1
+     - 695.1 / 98.1
+     - 699.8 / 125.1
+     - 891.6 / 46.7
+     - 894.2 / 60.2
 
 Power
 -----
@@ -254,7 +254,7 @@ array of about 50 um pitch, with the two rails one strap apart.
      - 30.68 + 43.2 k, k = 0 to 8
      - 26.50 and 79.40
 
-.. list-table:: Static drop from the feed points at TT (run 22, estimates)
+.. list-table:: Static drop from the feed points at TT (run 29, estimates)
    :header-rows: 1
 
    * - rail
@@ -262,17 +262,17 @@ array of about 50 um pitch, with the two rails one strap apart.
      - at
      - left of the 3% for the top
    * - ``VDD``
-     - 2.49% (17.5 mV)
+     - 2.72% (19.0 mV)
      - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 68.85)
-     - 0.51% (3.5 mV)
+     - 0.28% (2.0 mV)
    * - ``VSS``
-     - 1.75% (12.3 mV)
-     - ``clkbuf_1_1_0_clock_tap0_out`` (153.41, 49.68)
-     - 1.25% (8.7 mV)
+     - 1.87% (13.1 mV)
+     - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 69.12)
+     - 1.13% (7.9 mV)
 
 The drop of the top's grid and bumps up to the feed points is not included.
-Sign-off gives the block 81.0 mW at TT on the bench's sustained workload (run
-``test=workload``). Of this, 33.1 mW is the standard cells (10.2 mW of them
+Sign-off gives the block 81.1 mW at TT on the bench's sustained workload (run
+``test=workload``). Of this, 33.2 mW is the standard cells (10.2 mW of them
 in the clock trees) and 47.9 mW the
 eight SRAMs, which are counted twice: 23.9 mW from the platform's fakeram
 Liberty at the bench's activity and 24.0 mW from the 3 mW each of the sign-off
@@ -289,7 +289,7 @@ The block has 16 scan chains, shifted at 100 MHz with both clocks in phase
 (``shift`` mode, 10 ns). ``SDFHx1`` has only ``QN``, so every link of a chain
 inverts.
 
-.. list-table:: Scan chains (run 22)
+.. list-table:: Scan chains (run 29)
    :header-rows: 1
 
    * - chains
@@ -308,7 +308,7 @@ inverts.
 ``scan_en`` selects the scan input of every scan flop and opens every clock
 gate. Each mode holds it by case analysis (0 in ``func``, 1 in ``shift``), so
 no transition of ``scan_en`` is timed, and the top must change it only while
-both clocks are stopped. Its pin takes 13.2 fF at SS.
+both clocks are stopped. Its pin takes 13.4 fF at SS.
 
 Hand-off views
 --------------
@@ -341,8 +341,8 @@ Hand-off views
      - mean register arrival of each clock and the worst paths between the clocks, with an ideal edge and with the constraints' drive at the clock ports
 
 The Liberty models take the clock tree as a path from the clock pin, with a
-minimum and maximum of 459.2 and 536.5 ps for a rising edge of ``clk`` at
-SS (279.0 and 340.8 ps at FF), from an ideal edge. With ideal clocks OpenSTA takes these
+minimum and maximum of 464.7 and 538.3 ps for a rising edge of ``clk`` at
+SS (282.9 and 346.5 ps at FF), from an ideal edge. With ideal clocks OpenSTA takes these
 paths off the model's arcs. Setup and hold constraints are scalars taken at
 an ideal input edge.
 
@@ -353,7 +353,7 @@ What was run
    :header-rows: 1
 
    * - figures
-     - source (run 22)
+     - source (run 29)
    * - insertion delays, crossing slack
      - ``make handoff`` (``flow/views.tcl``), with the SPEF, one corner a session
    * - the block's port slack
@@ -369,7 +369,7 @@ What was run
 
 In run 15 no worst path behind a timing figure of this chapter started or
 ended at an SRAM, so none rested on the SRAMs' derated typical view. The
-endpoints of the worst paths of runs 18, 21 and 22 were not read again. Not run:
+endpoints of the worst paths of runs 18, 21, 22 and 29 were not read again. Not run:
 timing of a top with both netlists and the SPEF (flat), routing of a top with
 the LEF, extraction with separate SS and FF rules, a timing model of
 ``shift``, dynamic IR drop, and power at SS and FF. The LEF carries no
