@@ -153,6 +153,254 @@ before the ``clk`` tree reaches the core registers. Buffers are added at the
 15 ps, so that the paths between the clocks see no skew between the trees.
 The count is found from the measured delay of a buffer in the chain.
 
+Clock structure of release 1.1
+------------------------------
+
+The structure below is derived on paper, before any tree is built, from run
+29's final database (register places, extracted wire of the clock leaves),
+the sign-off's activity on the workload and the kit's Liberty. All figures
+in this section are estimates unless they are marked as run 29's. The
+tables are written by ``scripts/clock_budget.py``, which runs under
+``openroad -python`` with the flow's ``PLATFORM_DIR`` and reads
+``build/flow`` and ``build/signoff/full``.
+
+Calibration
+~~~~~~~~~~~
+
+Clock power is estimated net by net. Each clock net switches its wire, the
+Liberty capacitance of its input pins and the internal energy of its driver
+at the driver's load, at the toggle rate of the driver's output on the
+workload. The rates come from the sign-off's activity annotation
+(``activity/activity.tcl``), which holds the toggle count of every pin. The
+enable duty of a gate is the toggle rate of its ``GCLK`` pin over that of
+``clk``. Wire capacitance is taken from ``final.spef``. The same sum over run
+29's final database is compared with the sign-off's clock power, per
+instance (``power/instances.tsv``), in the table below.
+
+==========================  =============  ===============
+Branch group                Estimate (mW)  Run 29 sign-off
+==========================  =============  ===============
+Delay buffers               5.42           5.45
+Lane and LLR gate subtrees  2.08           2.11
+Free subtrees (taps)        1.65           1.73
+Other gate subtrees         0.41           0.41
+Trunk, taps and feeds       0.20           0.20
+SRAM drivers                0.14           0.14
+``aclk`` tree               0.11           0.11
+Inverters on clock nets     not estimated  0.05
+Total                       10.01          10.20
+==========================  =============  ===============
+
+The sum falls short of the sign-off by a ratio of 1.019, and every
+estimate of clock power below is multiplied by it. The inputs of inverters
+on clock nets are counted with no capacitance, since their Liberty is not
+read, and the script lists them (17 cell pins in run 29's database). The 1,234 delay buffers
+of run 29 take 5.45 mW, more than half of the clock power.
+
+Trunk
+~~~~~
+
+The ``clk`` pin lies on the west edge at y = 54.5 um, and the centre of the
+core at (206.8, 53.5) um, 207.8 um away. Clock wires are estimated on M5
+(``CLOCK_WIRE_LAYER``), at 19.3 Ohm and 0.172 fF per um. The trunk may be
+routed on M4 to M7 (``CLOCK_LAYERS``), and on M6 or M7 its resistance would
+be about 35% lower. Buffers stand evenly from the pin, the last segment
+ending at the centre buffer. The slew target of the trunk is 80 ps at SS at
+every buffer input, a quarter of the 320 ps limit.
+
+=======  ======  ============  ============  =============  =============
+Buffer   Stages  Segment (um)  Slew SS (ps)  Delay SS (ps)  Delay FF (ps)
+=======  ======  ============  ============  =============  =============
+BUFx8    1       208           188.5         132.9          112.1
+BUFx8    2       104           63.0          130.4          94.5
+BUFx12f  1       208           182.7         116.9          103.3
+BUFx12f  2       104           56.6          107.2          83.1
+BUFx12f  3       69            32.0          113.3          82.3
+BUFx16f  2       104           55.2          109.6          86.2
+BUFx24   2       104           54.8          116.2          91.9
+=======  ======  ============  ============  =============  =============
+
+One stage gives over 180 ps of slew at the centre with any buffer. The trunk
+therefore has two ``BUFx12f``, the root beside the pin and one at 104 um,
+for 107.2 ps at SS and 83.1 ps at FF, up to the input of the centre buffer.
+
+Levels
+~~~~~~
+
+Below the centre the structure is an H-tree. The core is four times as wide
+as it is high, so its first two levels split along x alone, and the next
+two split along x and y together. This gives 64 regions of 25.7 by 26.2 um
+whose centres all lie 258 um of wire from the core's centre, so that every
+region, the two far corners included, is 466 um of wire from the pin. The
+registers cover the whole core outside the macros, 4,435 of them in the west
+half and 6,432 in the east half (run 29's placement), and the macros stand
+in the rows that the H-tree's wires cross on M5 to M7. A two-sided fishbone
+from the centre would reach the ends of its spine 206 um after its middle
+ribs, about 100 ps later at SS by the trunk's figures above, and the ribs
+would have to be padded with delay buffers. The H-tree reaches every region
+at the same time and the difference of load between regions is taken by
+the leaf drivers.
+
+The buffer of each level is the smallest that keeps the slew of the
+heaviest net of that level within 60 ps at SS. Regions without registers
+get no buffer.
+
+=====  ==========================  ====  =======  =========  =========  ============  =============  =============
+Level  Span                        Nets  Buffer   Wire (um)  Load (fF)  Slew SS (ps)  Delay SS (ps)  Delay FF (ps)
+=====  ==========================  ====  =======  =========  =========  ============  =============  =============
+1      Core to halves              1     BUFx24   206        38         55.8          65.3           48.1
+2      Halves to quarters          2     BUFx6f   103        22         50.9          51.0           31.0
+3      Quarters to 16 regions      4     BUFx12f  156        31         43.4          47.4           29.2
+4      16 regions to 64 regions    16    BUFx6f   78         22         49.6          45.9           26.1
+5      64 regions to leaf drivers  62    BUFx24   126        87         66.1          40.4           23.1
+=====  ==========================  ====  =======  =========  =========  ============  =============  =============
+
+Wire and load are those of the heaviest net of the level, and the delays
+are the mean over its nets, wire included. The level 5 nets join the
+region's centre to its leaf drivers by a spanning tree, and the heaviest
+one exceeds the slew target by 6 ps. In the leaves, registers are grouped
+as now, at most 20 (``CLOCK_CLUSTER_SIZE``) within 40 um
+(``CLOCK_CLUSTER_DIAMETER``), and each group of a region has a driver of
+its own. The leaf wire is taken as 0.230 fF a register, run 29's extracted
+leaf wire over its registers. Each leaf driver is the size whose delay at
+its load is nearest that of the largest gate copy on a full group, so that
+free and gated leaves arrive together. This gives 548 leaves of 14.1
+registers on average, 242 of them buffers (234 ``BUFx4`` and 8 ``BUFx8``)
+and 306 gate copies. Each SRAM has a ``BUFx8`` of its own at level 5, beside
+its 25 fF clock pin, on the net of its region.
+
+Clock gates
+~~~~~~~~~~~
+
+A gate takes the place of the buffer of the deepest node whose region holds
+all its registers, allowing 10 um beyond the region's edge, and below it
+grows a subtree of the same levels, buffers and wire lengths as the free
+tree beside it. The gates of the lanes and the LLR unit are cloned instead
+(see the break-even below), one copy at each of their leaf groups, driving
+the group itself.
+
+=============================================  =====  =========  =========  ================  ================
+Gate                                           Gates  Registers  Span (um)  Level             Duty, run 29
+=============================================  =====  =========  =========  ================  ================
+``u_lane_zone/lane_gate``                      1      3,163      158 x 62   copies at leaves  0.9947
+``u_lane_zone/llr_gate``                       1      1,259      173 x 44   copies at leaves  0.9947
+``u_front_end/u_dmrs_estimator.u_clock_gate``  1      1,098      207 x 75   1                 0.0024
+``u_lane_zone/stage1_gate``                    1      667        148 x 42   1                 0.0156
+``u_qr_unit/g_field[*].u_gate_field``          16     290        9 x 65     2 (one), 4        0.0078
+``u_qr_unit/g_engine_gate[*].u_gate_operand``  4      270        118 x 17   1, 2, 4           0.4663 to 0.6994
+``u_qr_unit/g_engine_gate[*].u_gate_order_a``  4      258        121 x 18   1, 2, 4           0.2331 to 0.3497
+``u_qr_unit/g_engine_gate[*].u_gate_order_b``  4      258        121 x 18   1, 2, 4           0.2331 to 0.3497
+``u_qr_unit/u_gate_input``                     1      195        122 x 22   1                 0.0078
+``u_qr_unit/u_gate_multiplier``                1      141        30 x 14    4                 0.1554
+=============================================  =====  =========  =========  ================  ================
+
+Duty is the toggle rate of the gate's ``GCLK`` over that of ``clk`` on the
+workload. The span is that of all registers of the group of gates. The QR
+unit straddles the line between the two halves, so the gates of engines 0
+and 3 reach level 1 only. Field gate 0 has one register far from the others
+and sits at level 2, and the other field gates, with 18 registers each, sit
+at level 4 with one leaf driver below.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The arrival of each leaf is the sum of the stages above it, with the ideal
+edge at the pin. Wire delay is the Elmore delay of each net, and slew is
+degraded along the wire. Leaf nets are taken with the platform's signal
+resistance, since they are routed like signals.
+
+======  ==========  ===========  =========  ==================  ================
+Corner  Trunk (ps)  Levels (ps)  Mean (ps)  Earliest leaf (ps)  Latest leaf (ps)
+======  ==========  ===========  =========  ==================  ================
+SS      107.2       250.0        442.1      381.9               548.4
+FF      83.1        157.6        282.0      253.3               324.2
+======  ==========  ===========  =========  ==================  ================
+
+The free tree and the gate copies reach their registers at 411.9 ps on
+average at SS (271.1 ps at FF). The subtrees of the gates that stay at their
+level arrive between 449.6 ps (engine 1) and 538.9 ps (DMRS estimator) at
+SS, because the ``ICGx1`` in the place of a level buffer is slower than that
+buffer on the same net. With the structure as derived, the mean arrival at SS
+is 442 ps against the target of 400 ps, and the leaves spread over 167 ps at
+SS against 80 ps. Both targets are missed on this estimate. The gates' lag
+is the larger part of the spread, and a gate with the drive of the buffer it
+replaces, or one buffer fewer in its subtree, would remove most of it. The
+trunk on M6 or M7 and the leaves' target at a ``BUFx8``'s delay rather than
+a gate copy's would shorten the mean. These changes are not yet part of the
+derivation.
+
+The ``aclk`` tree (239 registers, 16 leaf groups) is a copy of the ``clk``
+path by the bus interface: the same trunk and level buffers, each loaded
+with the wire of its ``clk`` level, folded near the ``aclk`` port. Its
+stages then follow the ``clk`` stages across corners, where run 29's
+``BUFx4`` chain matched the two clocks at SS only. Its mismatch at SS and
+FF has not been obtained from the model. It takes seven delay buffers (two
+for the trunk and five for the levels), the only ones the structure needs
+before the ECO, against the limit of 150.
+
+Power
+~~~~~
+
+Each branch is summed as in the calibration, at its duty on the workload,
+and the sum is multiplied by 1.019.
+
+===================================  ==========
+Branch                               Power (mW)
+===================================  ==========
+Copies of ``lane_gate``              2.176
+Free levels 1 to 5                   1.917
+Free leaves                          1.754
+Copies of ``llr_gate``               0.832
+``g_engine_gate[*].u_gate_operand``  0.256
+``aclk`` tree                        0.156
+SRAM drivers                         0.125
+``g_engine_gate[*].u_gate_order_a``  0.123
+``g_engine_gate[*].u_gate_order_b``  0.123
+``g_field[*].u_gate_field``          0.066
+``u_gate_multiplier``                0.035
+Trunk                                0.034
+``stage1_gate``                      0.015
+``u_dmrs_estimator.u_clock_gate``    0.006
+``u_gate_input``                     0.006
+Total                                7.62
+===================================  ==========
+
+The estimate of 7.62 mW at TT is within the target of 8.0 mW, and 2.58 mW
+below run 29's 10.20 mW, mostly because the delay buffers go.
+
+Cloning
+~~~~~~~
+
+A gate that stays at its level has a subtree whose wires and buffers switch
+only while it is enabled. Cloned, its copies hang on the free tree, and each
+copy clocks a 2.19 fF gate pin (``ICGx2`` to ``ICGx5`` alike) and its clock
+input's internal energy in every cycle, in place of a ``BUFx8`` input of
+0.88 fF. Cloning saves energy when the duty exceeds the copies' cost over
+the energy of the gate's own subtree in a cycle.
+
+========================================  =========  ======  =============  ===========  =========================  ============
+Gate                                      Registers  Copies  Subtree (fJ)   Copies (fJ)  Duty needed                Duty, run 29
+========================================  =========  ======  =============  ===========  =========================  ============
+``lane_gate``                             3,163      218     1,780.4        421.6        0.24                       0.9947
+``llr_gate``                              1,259      87      795.7          166.8        0.21                       0.9947
+``g_engine_gate[0..3].u_gate_operand``    46 to 132  3 to 9  35.6 to 189.2  3.5 to 15.1  0.05 to 0.15               0.47 to 0.70
+``g_engine_gate[0..3].u_gate_order_a/b``  44 to 126  3 to 8  37.0 to 137.7  3.5 to 13.2  0.05 to 0.15               0.23 to 0.35
+``u_gate_multiplier``                     141        8       76.9           13.2         0.17                       0.1554
+``stage1_gate``                           667        44      557.6          83.2         0.15                       0.0156
+``u_gate_input``                          195        16      269.6          28.7         0.11                       0.0078
+``u_dmrs_estimator.u_clock_gate``         1,098      74      856.5          141.5        0.17                       0.0024
+========================================  =========  ======  =============  ===========  =========================  ============
+
+The lane and LLR gates are on 99.5% of the workload against the 21 to 24%
+needed, and are cloned. The 12 engine gates also pass the break-even, at
+duties of 0.23 to 0.70 against 0.05 to 0.15, but their subtrees take only
+0.50 mW in all, and the saving from cloning them has not been estimated.
+They stay at their level in this derivation. The multiplier gate lies just under
+its break-even, and the stage 1, input and DMRS gates, off for 98% of the
+workload or more, stay at their level. Each field gate clocks a single
+group, and for these the arithmetic favours the gate as the group's own
+leaf driver at any duty.
+
 Scan chains
 -----------
 
