@@ -72,15 +72,47 @@ lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 set spine [clock_buffer $::env(CLOCK_ROOT_BUFFER) clock_root $clock_port {} [expr {[$core xMin] + $dbu}] $pin_y]
 set spine_nets [dict create [$spine getName] [list [$core xMin] $pin_y]]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set pitch [expr {$::env(CLOCK_SPINE_PITCH) * $dbu}]
-set index 0
-for {set x [expr {[$core xMin] + $pitch}]} {$x < [$core xMax] - $pitch / 2} {set x [expr {$x + $pitch}]} {
-    lassign [free_point $x $middle] spine_x spine_y
-    set spine [clock_buffer $::env(CLOCK_SPINE_BUFFER) clock_spine$index $spine {} $spine_x $spine_y]
-    dict set spine_nets [$spine getName] [list $spine_x $spine_y]
-    incr index
+if {$::env(CLOCK_TRUNK) eq "spine"} {
+    set pitch [expr {$::env(CLOCK_SPINE_PITCH) * $dbu}]
+    set index 0
+    for {set x [expr {[$core xMin] + $pitch}]} {$x < [$core xMax] - $pitch / 2} {set x [expr {$x + $pitch}]} {
+        lassign [free_point $x $middle] spine_x spine_y
+        set spine [clock_buffer $::env(CLOCK_SPINE_BUFFER) clock_spine$index $spine {} $spine_x $spine_y]
+        dict set spine_nets [$spine getName] [list $spine_x $spine_y]
+        incr index
+    }
+    puts "clock spine: [dict size $spine_nets] nets, $index buffers"
+} else {
+    # centre-fed trunk
+    # the trunk runs from the root to the core centre in CLOCK_TRUNK_STAGES
+    # equal steps, and a binary tree of CLOCK_TREE_LEVELS levels spreads from
+    # there along the core, so that every end of it is as far from the pin
+    # as every other. Only the ends feed taps and gates.
+    set width [expr {[$core xMax] - [$core xMin]}]
+    set centre [expr {[$core xMin] + $width / 2}]
+    set stages $::env(CLOCK_TRUNK_STAGES)
+    for {set index 1} {$index <= $stages} {incr index} {
+        set x [expr {[$core xMin] + ($centre - [$core xMin]) * $index / $stages}]
+        lassign [free_point $x $middle] trunk_x trunk_y
+        set spine [clock_buffer $::env(CLOCK_SPINE_BUFFER) clock_trunk$index $spine {} $trunk_x $trunk_y]
+    }
+    set level_nets [list $spine]
+    for {set level 1} {$level <= $::env(CLOCK_TREE_LEVELS)} {incr level} {
+        set count [expr {1 << $level}]
+        set next {}
+        for {set index 0} {$index < $count} {incr index} {
+            set x [expr {[$core xMin] + $width * (2 * $index + 1) / (2 * $count)}]
+            lassign [free_point $x $middle] level_x level_y
+            lappend next [clock_buffer $::env(CLOCK_SPINE_BUFFER) clock_level${level}_$index [lindex $level_nets [expr {$index / 2}]] {} $level_x $level_y]
+        }
+        set level_nets $next
+    }
+    set spine_nets [dict create]
+    foreach net $level_nets {
+        dict set spine_nets [$net getName] [[driver_inst $net] getLocation]
+    }
+    puts "clock trunk: $stages buffers to the centre, [llength $level_nets] ends after $::env(CLOCK_TREE_LEVELS) levels"
 }
-puts "clock spine: [dict size $spine_nets] nets, $index buffers"
 
 # the spine net whose driver is nearest to a point
 proc spine_net {x y} {
@@ -109,14 +141,20 @@ foreach iterm $clock_sinks {
         lappend registers $iterm
     }
 }
-# the interface and the memory bank form the first zone
+# the interface and the memory bank form the first zone. Below a centre-fed
+# trunk each end of the tree takes the free registers nearest to it.
 lassign $::env(REGION_SHARES) interface_share bank_share qr_share
 set bounds [list [expr {$interface_share + $bank_share}] [expr {$interface_share + $bank_share + $qr_share}]]
 set zone_sinks [dict create]
+set ends [expr {1 << $::env(CLOCK_TREE_LEVELS)}]
 foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x y
     set share [expr {100.0 * ($x - [$core xMin]) / ([$core xMax] - [$core xMin])}]
-    set zone [expr {$share < [lindex $bounds 0] ? 0 : ($share < [lindex $bounds 1] ? 1 : 2)}]
+    if {$::env(CLOCK_TRUNK) eq "spine"} {
+        set zone [expr {$share < [lindex $bounds 0] ? 0 : ($share < [lindex $bounds 1] ? 1 : 2)}]
+    } else {
+        set zone [expr {min($ends - 1, int($share * $ends / 100.0))}]
+    }
     dict lappend zone_sinks $zone $iterm
 }
 set tree_nets {}

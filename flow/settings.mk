@@ -74,6 +74,12 @@ OPERAND_LOADS_MAX = 24
 CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 CLOCK_SPINE_BUFFER = BUFx12f_ASAP7_75t_L
 CLOCK_SPINE_PITCH = 60
+# spine: a spine fed from the west pin. centre: a trunk to the core centre in
+# CLOCK_TRUNK_STAGES buffers and a binary tree of CLOCK_TREE_LEVELS levels
+# along the core, whose ends feed the taps and gates.
+CLOCK_TRUNK = spine
+CLOCK_TRUNK_STAGES = 2
+CLOCK_TREE_LEVELS = 3
 CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 CLOCK_FEED_BUFFER = BUFx8_ASAP7_75t_L
 CLOCK_FEED_RADIUS = 10
