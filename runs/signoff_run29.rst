@@ -25,8 +25,9 @@ Every database of the two runs has the same SHA-256 digest: ``synth.v``,
 rounds and of the finish stage differ in their ``*DATE`` line only, and the
 GDS files in the date and time fields of their library record and of their
 204 structure records only (read record by record). The stage figures are those of runs 27 and 28
-up to the ECO's first repair: 83,172 cells after synthesis; the tree with
-2,455 hold buffers; -166.9 ps at the first global route, -7.6 ps of setup
+up to the ECO's first repair: 83,172 cells after synthesis; the tree stage
+with a hold repair that reports 2,455 hold buffers (its database holds 4,730
+buffers named as hold buffers, ``runs/clock_baseline_run29.rst``); -166.9 ps at the first global route, -7.6 ps of setup
 and +6.0 ps of hold after the route stage's repair and legalisation;
 30,717 router violations to 0 in 27 iterations, 560,127 um of wire.
 

@@ -122,6 +122,18 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
 Open:
 
+- Release 1.1, a clock structure rebuilt for power and insertion delay, has
+  begun. Its structure is derived in the implementation chapter (section
+  Clock structure of release 1.1): an estimated 7.62 mW for the clock trees
+  at TT against run 29's 10.20 mW, and 7 delay buffers, but a mean arrival
+  of 442 ps and a spread of 167 ps at SS against the targets of 400 and
+  80 ps. Release 1.0.1's clock structure and its 5,471 hold buffers by
+  class are recorded as the baseline (`runs/clock_baseline_run29.rst`).
+  Run 31 put a centre-fed trunk above the present tree builder and lost
+  8 ps of setup and 480 more delay buffers at the tree stage
+  (`runs/tree_trial_run31.rst`), so the west-fed spine stays the default
+  (`CLOCK_TRUNK`). The levels and gate subtrees as derived are not built
+  yet.
 - Repeatability: two builds of one commit side by side at the pinned
   thread counts now write the same databases at every stage (runs 27 and
   28, and runs 29 and 30); the SPEF and GDS files differ only in their
