@@ -192,8 +192,8 @@ Clock structure review
 The plan for release 1.1's clock structure was checked against the
 requirements, the plan and release 1.0's figures by working concrete cases
 against the floorplan, the Liberty figures and the budgets. The plan was
-corrected as below. No run of the new structure has been made yet, so every
-covering run below is still to come.
+corrected as below. No run of the new structure has been made yet, so most covering
+runs below are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,8 @@ covering run below is still to come.
        a subtree of the same depth and delay as the free subtree beside
        it. The RTL does not change for the tree.
      - A trial of the sign-off ``equiv`` and ``rtl`` checks on one cloned
-       gate of the synthesized netlist. Not yet run.
+       gate: both pass with a copy of the LLR unit's gate on run 29's final
+       database (``runs/gate_copy_trial.rst``).
    * - 16
      - SRAM input hold moves one for one with where the SRAM clock pin
        joins the tree. A 25 fF pin on a leaf slows it by 12 to 60 ps.
