@@ -132,8 +132,10 @@ Open:
   Run 31 put a centre-fed trunk above the present tree builder and lost
   8 ps of setup and 480 more delay buffers at the tree stage
   (`runs/tree_trial_run31.rst`), so the west-fed spine stays the default
-  (`CLOCK_TRUNK`). The levels and gate subtrees as derived are not built
-  yet.
+  (`CLOCK_TRUNK`). The sign-off's `equiv` and `rtl` checks pass with a
+  copy of the LLR unit's clock gate on run 29's final database
+  (`runs/gate_copy_trial.rst`). The levels and gate subtrees as derived
+  are not built yet.
 - Repeatability: two builds of one commit side by side at the pinned
   thread counts now write the same databases at every stage (runs 27 and
   28, and runs 29 and 30); the SPEF and GDS files differ only in their
