@@ -36,5 +36,7 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 30,signoff_run29,2a325a9 (make signoff from a clean checkout with an empty build folder; beside run 29),4,83172,sign-off (SIGNOFF PASS; record 15 of 15 against release 1.0),timing-driven,3.3,,1.3,,0,43112,
 31,tree_trial_run31,8220396 (tree stage with CLOCK_TRUNK=centre on run 29's clone.odb),4,83172,clock tree (trial; not routed),timing-driven,-23.5,-1.2,11.0,,,43112,
 32,tree_trials_run32,00d4608 (t10; tree-stage trials t1 to t10 on run 29's clone.odb),4,83172,clock tree and global route (trials; not routed in detail),timing-driven,-115.8,,-19.7,0,,43112,
-33,signoff_run34,1eb159f (make signoff with --record from a clean checkout with an empty build folder; stopped by the kernel out of memory in detailed routing, started again in its folder, stopped after the route stage),4,83172,detailed route (route.odb equal to run 34's),timing-driven,,,,0,,43112,
+33,signoff_run34,1eb159f (make signoff with --record from a clean checkout with an empty build folder; stopped by the kernel out of memory in detailed routing; started again in its folder; stopped after the route stage),4,83172,detailed route (route.odb equal to run 34's),timing-driven,,,,0,,43112,
 34,signoff_run34,de488f3 (make signoff with --record of 1eb159f from a clean checkout with an empty build folder to the third ECO round; then taken to de488f3 and run again from its routed database),4,83172,sign-off (SIGNOFF PASS),timing-driven,3.3,,3.2,,0,43112,
+35,signoff_run35,9374f32 (make signoff with --record from a clean checkout with an empty build folder; release 1.1),4,83172,sign-off (SIGNOFF PASS),timing-driven,3.3,,3.2,,0,43112,56.56
+36,signoff_run35,9374f32 (make signoff from a clean checkout with an empty build folder; byte-equal to run 35; its sign-off failed only on record against release 1.0.1's record in the commit and passed when run again with --record in the same folder),4,83172,sign-off (SIGNOFF PASS with --record),timing-driven,3.3,,3.2,,0,43112,56.56
