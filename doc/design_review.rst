@@ -236,7 +236,9 @@ and each row says what covers it so far.
        before the ECO within -12.9 to +25.1 ps of the tree stage's estimate,
        and a clk register skew of 66.3 ps at SS before the ECO. The
        estimate was not recalibrated: the ribs brought the trunk's routed
-       delay to within 5 to 25 ps of it at global route (run 32).
+       delay to within 5 to 25 ps of it at global route (run 32). Runs 35
+       and 36 (``runs/signoff_run35.rst``) build run 34's databases byte for
+       byte from one commit.
    * - 14
      - Cloning every gate does not reach the clock power target. Removing
        933 ``BUFx8`` saves at most 3.9 mW at full toggle, but most of them
@@ -250,7 +252,8 @@ and each row says what covers it so far.
        duty on the workload before the first run. The targets are 8.0 mW
        for the clock trees and 79.0 mW for the block, which are targets of
        the release, not limits of the specification.
-     - Partly. Gates were not cloned. Run 34's sign-off ``power``: 7.64 mW
+     - Partly. Gates were not cloned. Sign-off ``power`` in runs 34 and 35
+       (release 1.1, ``runs/release_1_1.rst``): 7.64 mW
        for the clock trees and 78.48 mW for the block, both within the
        targets, reached by delay chains that drive one pin each and a
        shorter trunk (``runs/signoff_run34.rst``); the branch sum of the
@@ -276,7 +279,7 @@ and each row says what covers it so far.
        by class.
      - Partly. Hold buffers by class before (run 29, 5,471, of them 2,127 on
        SRAM inputs) and after (run 34, 5,050, of them 2,047 on SRAM inputs;
-       ``runs/signoff_run34.rst``). The SRAM clock pins keep release
+       ``runs/signoff_run34.rst``; run 35's database is the same). The SRAM clock pins keep release
        1.0.1's join (a buffer of their own beside the nearest leaf's driver);
        the join point was not chosen for the read paths.
    * - 17
@@ -285,12 +288,12 @@ and each row says what covers it so far.
      - minor
      - ``aclk`` is matched at SS and FF. The 20 ps port offset is already
        an uncertainty between the clocks in the constraints.
-     - Partly. The tree stage still matches ``aclk`` at SS only. In run 34's
+     - Partly. The tree stage still matches ``aclk`` at SS only. In run 35's
        views (ideal edges) ``aclk`` reaches its registers 13.0 ps after
        ``clk`` at SS and 8.7 ps before it at FF, and the worst paths
        between the clocks keep +58.5 ps of hold at SS and +10.0 ps at FF
-       (``runs/signoff_run34.rst``). The hand-off top check was not run on
-       run 34.
+       (``runs/handoff_run35.rst``). ``make top-check`` passes on run 35's
+       views at SS and FF.
    * - 18
      - With 95 ps less insertion delay, the port outputs would miss their
        budgets when timed from the port edge.
@@ -298,8 +301,10 @@ and each row says what covers it so far.
      - None. The constraints count the port budgets from the mean register
        arrival, so a lower insertion delay does not move them. The hand-off
        views and the integration chapter are rebuilt with the new latency.
-     - Sign-off ``sdc`` and ``slack`` pass in run 34 with 88 ps less
-       insertion at SS than run 29. ``make top-check`` was not run on it.
+     - Sign-off ``sdc`` and ``slack`` pass in runs 34 and 35 with 88 ps
+       less insertion at SS than run 29, and ``make top-check`` passes on
+       run 35's views at SS and FF; the lowest port slack is ``llr_ready``'s
+       +13.1 ps of setup at SS (``runs/handoff_run35.rst``).
    * - 19
      - Two builds of one commit did not repeat. Runs 20 and 22 agreed at
        global routing (+6.4 ps) and run 21 did not (+1.0 ps), so a gain of
@@ -309,4 +314,5 @@ and each row says what covers it so far.
        release 1.0's flow is built twice for the baseline.
      - Runs 27 and 28 (09f248a) and runs 29 and 30 (2a325a9): two builds of
        one commit from empty build folders, byte-equal databases at every
-       stage (``runs/signoff_run27.rst``, ``runs/signoff_run29.rst``).
+       stage (``runs/signoff_run27.rst``, ``runs/signoff_run29.rst``), and
+       runs 35 and 36 (9374f32, release 1.1, ``runs/signoff_run35.rst``).

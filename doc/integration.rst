@@ -4,7 +4,7 @@ Integration
 Gimhaero-MLD is delivered as a hardened flat block of 413.694 x 106.92 um
 for the modem top, one instance for each sidelink component carrier. This
 chapter gives what the top must provide and what it receives. Every figure is
-from the routed layout of run 29, and the run record of the hand-off views
+from the routed layout of run 35 (release 1.1), and the run record of the hand-off views
 shows how each was obtained. Figures that rest on the SRAMs' typical timing
 view, derated by 10% each way at both corners, or on their power figure of
 3 mW are marked as estimates.
@@ -26,12 +26,12 @@ paths within one clock: 48 ps for setup and 28 ps for hold, against 28 ps and
 
 The block's constraints drive every input, the clock ports included, with a
 ``BUFx2_ASAP7_75t_R``. The ``clk`` pin drives one ``BUFx12f`` beside it and
-takes 2.49 fF at SS (2.94 fF at FF), so the drive moves the ``clk`` tree by
-14.3 ps at SS. The ``aclk`` pin takes 0.79 fF at SS. The insertion delays
+takes 2.53 fF at SS (2.99 fF at FF), so the drive moves the ``clk`` tree by
+14.5 ps at SS. The ``aclk`` pin takes 0.72 fF at SS. The insertion delays
 below are the mean arrivals at the registers of each tree, with the
 constraints' drive and from an ideal edge at the port.
 
-.. list-table:: Mean register arrival in ps (run 29)
+.. list-table:: Mean register arrival in ps (run 35)
    :header-rows: 1
 
    * - clock
@@ -40,31 +40,37 @@ constraints' drive and from an ideal edge at the port.
      - FF
    * - ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - 512.8
-     - 317.6
+     - 424.8
+     - 262.7
    * - ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - 532.7
-     - 309.8
+     - 428.8
+     - 249.9
    * - ``clk``
      - ideal edge
-     - 498.5
-     - 310.9
+     - 410.3
+     - 256.0
    * - ``aclk``
      - ideal edge
-     - 526.8
-     - 307.1
+     - 423.3
+     - 247.3
+
+Release 1.1 rebuilt the clock trees from the same RTL, outline, macros and
+pins: with the drive, ``clk`` reaches its registers 88.0 ps earlier at SS and
+54.9 ps earlier at FF than in release 1.0.1 (512.8 and 317.6 ps, run 29),
+and ``aclk`` 103.9 and 59.9 ps earlier (532.7 and 309.8 ps). A top balanced
+to release 1.0.1's arrivals must be balanced again.
 
 The paths between the two clocks are closed for the constraints' drive and
 for an ideal edge at both ports. The hold slack from ``clk`` to ``aclk`` is
-the smallest: +34.0 ps at SS and +9.1 ps at FF with an ideal edge, against
-+39.6 and +11.9 ps with the drive. A stronger driver than the constraints'
+the smallest at FF: +10.0 ps with an ideal edge, against +13.1 ps with the
+drive (+58.5 and +64.8 ps at SS). A stronger driver than the constraints'
 ``BUFx2_ASAP7_75t_R`` moves the ``clk`` registers earlier against the
 ``aclk`` registers, so a top that drives the clock ports harder than an
 ideal edge allows, or from far away, must time the crossings again flat with
 its own drive.
 
-.. list-table:: Worst register paths between the clocks in ps (run 29)
+.. list-table:: Worst register paths between the clocks in ps (run 35)
    :header-rows: 1
 
    * - paths
@@ -75,28 +81,28 @@ its own drive.
      - hold FF
    * - ``clk`` to ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - +148.1
-     - +39.6
-     - +431.8
-     - +11.9
+     - +64.4
+     - +64.8
+     - +364.9
+     - +13.1
    * - ``aclk`` to ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - +131.6
-     - +112.2
-     - +484.9
-     - +21.4
+     - +170.7
+     - +81.7
+     - +476.2
+     - +25.2
    * - ``clk`` to ``aclk``
      - ideal edge
-     - +159.2
-     - +34.0
-     - +436.8
-     - +9.1
+     - +76.1
+     - +58.5
+     - +370.2
+     - +10.0
    * - ``aclk`` to ``clk``
      - ideal edge
-     - +126.0
-     - +123.3
-     - +482.1
-     - +26.4
+     - +164.4
+     - +93.4
+     - +473.1
+     - +30.4
 
 Resets
 ------
@@ -189,12 +195,12 @@ The block's own port slack at the worst port of each interface, with the
 SPEF and one corner a session, is given below with the slack that the top
 reads from the Liberty views for the same budgets, its registers clocked at
 the block's mean register arrival. At SS the views read the inputs up to
-88 ps better for setup, the outputs up to 15 ps worse for setup, and every
-port up to 247 ps better for hold, mainly because the block counts each
+81 ps better for setup, the outputs up to 15 ps worse for setup, and every
+port up to 236 ps better for hold, mainly because the block counts each
 budget from the derated arrival of the register nearest the mean rather than
 from the mean itself. The block's figures are the ones to meet.
 
-.. list-table:: Worst port slack in ps, setup / hold (run 29)
+.. list-table:: Worst port slack in ps, setup / hold (run 35)
    :header-rows: 1
 
    * - interface
@@ -203,35 +209,35 @@ from the mean itself. The block's figures are the ones to meet.
      - block FF
      - views FF
    * - element inputs
-     - 54.1 / 37.7
-     - 136.3 / 101.9
-     - 238.0 / 6.9
-     - 285.9 / 45.4
+     - 63.4 / 24.4
+     - 137.2 / 76.2
+     - 237.5 / 15.0
+     - 278.5 / 46.8
    * - ``elem_ready``
-     - 184.0 / 228.3
-     - 180.0 / 281.3
-     - 324.8 / 128.1
-     - 322.5 / 156.5
+     - 171.5 / 239.4
+     - 167.5 / 290.8
+     - 317.5 / 124.0
+     - 316.4 / 162.7
    * - ``llr_ready``
-     - 10.6 / 81.3
-     - 93.9 / 146.1
-     - 165.6 / 30.5
-     - 215.1 / 73.2
+     - 13.1 / 48.7
+     - 88.9 / 102.5
+     - 165.0 / 22.5
+     - 207.3 / 56.5
    * - LLR outputs
-     - 127.4 / 78.4
-     - 122.4 / 105.7
-     - 252.8 / 38.0
-     - 251.8 / 52.3
+     - 143.3 / 83.9
+     - 137.0 / 110.8
+     - 271.8 / 39.3
+     - 270.7 / 53.4
    * - register inputs
-     - 479.6 / 51.5
-     - 567.8 / 114.8
-     - 767.9 / 13.9
-     - 816.9 / 49.2
+     - 496.0 / 49.3
+     - 572.7 / 100.7
+     - 775.3 / 15.3
+     - 818.0 / 44.5
    * - register outputs and ``irq``
-     - 695.1 / 98.1
-     - 699.8 / 125.1
-     - 891.6 / 46.7
-     - 894.2 / 60.2
+     - 705.5 / 97.8
+     - 710.6 / 124.2
+     - 905.7 / 46.6
+     - 907.9 / 60.0
 
 Power
 -----
@@ -254,7 +260,7 @@ array of about 50 um pitch, with the two rails one strap apart.
      - 30.68 + 43.2 k, k = 0 to 8
      - 26.50 and 79.40
 
-.. list-table:: Static drop from the feed points at TT (run 29, estimates)
+.. list-table:: Static drop from the feed points at TT (run 35, estimates)
    :header-rows: 1
 
    * - rail
@@ -262,21 +268,21 @@ array of about 50 um pitch, with the two rails one strap apart.
      - at
      - left of the 3% for the top
    * - ``VDD``
-     - 2.72% (19.0 mV)
+     - 2.41% (16.9 mV)
      - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 68.85)
-     - 0.28% (2.0 mV)
+     - 0.59% (4.1 mV)
    * - ``VSS``
-     - 1.87% (13.1 mV)
+     - 1.71% (12.0 mV)
      - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 69.12)
-     - 1.13% (7.9 mV)
+     - 1.29% (9.0 mV)
 
 The drop of the top's grid and bumps up to the feed points is not included.
-Sign-off gives the block 81.1 mW at TT on the bench's sustained workload (run
-``test=workload``). Of this, 33.2 mW is the standard cells (10.2 mW of them
+Sign-off gives the block 78.5 mW at TT on the bench's sustained workload (run
+``test=workload``). Of this, 30.6 mW is the standard cells (7.6 mW of them
 in the clock trees) and 47.9 mW the
 eight SRAMs, which are counted twice: 23.9 mW from the platform's fakeram
 Liberty at the bench's activity and 24.0 mW from the 3 mW each of the sign-off
-configuration. With each SRAM counted once at 3 mW, the block takes about 57
+configuration. With each SRAM counted once at 3 mW, the block takes about 55
 mW. The drop analysis feeds each SRAM with the same 6.0 mW, so the drops above
 are on the safe side. The SRAMs have no power view of their own, so the power
 and both drops are estimates. The activity comes from a simulation without
@@ -289,7 +295,7 @@ The block has 16 scan chains, shifted at 100 MHz with both clocks in phase
 (``shift`` mode, 10 ns). ``SDFHx1`` has only ``QN``, so every link of a chain
 inverts.
 
-.. list-table:: Scan chains (run 29)
+.. list-table:: Scan chains (run 35)
    :header-rows: 1
 
    * - chains
@@ -308,7 +314,7 @@ inverts.
 ``scan_en`` selects the scan input of every scan flop and opens every clock
 gate. Each mode holds it by case analysis (0 in ``func``, 1 in ``shift``), so
 no transition of ``scan_en`` is timed, and the top must change it only while
-both clocks are stopped. Its pin takes 13.4 fF at SS.
+both clocks are stopped. Its pin takes 13.3 fF at SS.
 
 Hand-off views
 --------------
@@ -341,8 +347,9 @@ Hand-off views
      - mean register arrival of each clock and the worst paths between the clocks, with an ideal edge and with the constraints' drive at the clock ports
 
 The Liberty models take the clock tree as a path from the clock pin, with a
-minimum and maximum of 464.7 and 538.3 ps for a rising edge of ``clk`` at
-SS (282.9 and 346.5 ps at FF), from an ideal edge. With ideal clocks OpenSTA takes these
+minimum and maximum of 379.7 and 452.2 ps for a rising edge of ``clk`` at
+SS (223.3 and 291.3 ps at FF), from an ideal edge (464.7 and 538.3 ps at SS
+in release 1.0.1). With ideal clocks OpenSTA takes these
 paths off the model's arcs. Setup and hold constraints are scalars taken at
 an ideal input edge.
 
@@ -353,7 +360,7 @@ What was run
    :header-rows: 1
 
    * - figures
-     - source (run 29)
+     - source (run 35)
    * - insertion delays, crossing slack
      - ``make handoff`` (``flow/views.tcl``), with the SPEF, one corner a session
    * - the block's port slack
@@ -369,7 +376,7 @@ What was run
 
 In run 15 no worst path behind a timing figure of this chapter started or
 ended at an SRAM, so none rested on the SRAMs' derated typical view. The
-endpoints of the worst paths of runs 18, 21, 22 and 29 were not read again. Not run:
+endpoints of the worst paths of runs 18, 21, 22, 29 and 35 were not read again. Not run:
 timing of a top with both netlists and the SPEF (flat), routing of a top with
 the LEF, extraction with separate SS and FF rules, a timing model of
 ``shift``, dynamic IR drop, and power at SS and FF. The LEF carries no

@@ -6,88 +6,121 @@ FFT, estimates the 2x2 channel from the DMRS, triangularises it in both column
 orders and enumerates every point of one layer in each candidate lane while it
 slices the other layer exactly, so the max-log LLRs of both layers of 64-QAM or
 256-QAM are exact. The block is a flat ASAP7 design with eight SRAM macros,
-built for 1.0625 GHz at the SS corner. The sign-off command passes run 29's
-database (SIGNOFF PASS, 27 checks), made by one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 2a325a9 with an empty build
-folder and an empty HOME, and every one of the project's own checks passes
-on it: the block is signed off. This database is release 1.0.1, built from
-2a325a9; the release verdict (`signoff run --release`, SIGNOFF PASS, 29
-checks with the record) was taken at df3db67, which differs from 2a325a9 in records and documents only
-(`runs/release_1_0_1.rst`). Run 30, a second build of 2a325a9 beside run 29
+built for 1.0625 GHz at the SS corner.
+
+The current release is 1.1. Its database is run 35's, made by one `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of 9374f32 with an
+empty build folder and an empty HOME: the sign-off command passes it
+(SIGNOFF PASS, 28 checks) and every one of the project's own checks
+passes on it, so the block is signed off. Run 36, a second build of 9374f32
 from its own empty build folder, wrote the same databases byte for byte
-and gave SIGNOFF PASS with 28 checks, the record of release 1.0 among them
-(`runs/signoff_run29.rst`).
+and gave SIGNOFF PASS with the same figures and every own check
+(`runs/signoff_run35.rst`). The release verdict (`signoff run
+--release`, SIGNOFF PASS, 29 checks with the record) was taken at 9aeef5f, which differs from 9374f32
+in records and documents only (`runs/release_1_1.rst`). Release 1.1 keeps
+the RTL, outline, macros and pins of release 1.0.1 and rebuilds the clock
+structure: a spine of three buffers at a 100 um pitch in the free columns
+between the macros, a rib buffer beside each, `ICGx4` clock gates and
+chains of `BUFx2` that drive one pin each (`doc/implementation.rst`,
+section Clock structure of release 1.1). The clock trees take 7.6 mW
+instead of 10.2 mW, and `clk` reaches its registers 88 ps earlier at SS.
 
-Release 1.0 is run 22's database, built from 57becc0, with its verdict
-taken at 09847dd (`runs/release_1_0.rst`). A clean rebuild of 57becc0 did
-not repeat run 22: it gave SIGNOFF FAIL on slack (-9.9 ps of setup on the
-`llr_ready` input, -6.0 ps of hold at a grid SRAM input), because the
+| release | built from | release verdict at | builds | record |
+|---|---|---|---|---|
+| 1.0 | 57becc0 | 09847dd | run 22; a clean rebuild did not repeat it | `runs/release_1_0.rst` |
+| 1.0.1 | 2a325a9 | df3db67 | runs 29 and 30, byte-equal databases | `runs/release_1_0_1.rst` |
+| 1.1 | 9374f32 | 9aeef5f | runs 35 and 36, byte-equal databases | `runs/release_1_1.rst` |
+
+A release is rebuilt with `git checkout COMMIT` and `make signoff
+SIGNOFF_FLAGS=--record` in an empty build folder, at the thread counts that
+`flow/settings.mk` pins. Without `--record` the sign-off command compares
+the figures with the `runs/signoff.csv` that the commit holds, which is the
+record of the release before it: run 36 failed so on power alone (78.48
+against 81.07 mW), and passed with `--record`.
+
+![routed layout](runs/route_run35.png)
+
+The picture is the routed four-lane block of run 35 (macros, standard cells
+and signal wires, without the power grid); `runs/clock_tree_run35.png`
+shows its clock structure.
+
+| figure | release 1.0.1 (run 29) | release 1.1 (run 35) | target of release 1.1 |
+|---|---|---|---|
+| clock trees, TT, workload | 10.20 mW | 7.64 mW | at most 8.0 mW: met |
+| block power as sign-off counts it | 81.07 mW | 78.48 mW | at most 79.0 mW (a goal of the sign-off configuration): met |
+| clk mean register arrival at SS, ideal edge, extracted | 498.5 ps | 410.3 ps | at most 400 ps: missed, listed in `signoff/pending` |
+| clock delay buffers after the ECO, both clocks | 1,002 | 878 | at most 150: missed, listed |
+| clk register skew at SS before the ECO, extracted | 115.6 ps | 66.3 ps | at most 80 ps: met |
+| clk register skew at SS and FF, final | 59.1, 58.3 ps | 59.4, 63.8 ps | at most 50 ps: missed, listed |
+| setup slack at SS | +3.3 ps | +3.3 ps | at least +5 ps: missed, listed |
+| hold slack at SS and FF | +6.2, +1.3 ps | +11.6, +3.2 ps | at least +10 and +5 ps: met at SS, missed at FF, listed |
+| hold buffers (SRAM inputs, scan links at leaf changes, port paths, other with scan links within a leaf) | 5,471 (2,127, 1,160, 331, 1,853) | 5,050 (2,047, 924, 256, 1,823) | counted |
+| static IR drop, VDD and VSS | 2.72%, 1.87% | 2.41%, 1.71% | at most 3% (limit) |
+| clock-pin slew at TT | 39.1 ps | 35.1 ps | at most 60 ps (limit) |
+
+Three clock structures were tried for the missed targets: a centre-fed
+trunk (run 31, `runs/tree_trial_run31.rst`), ten tree-stage trials judged at
+global route (run 32, `runs/tree_trials_run32.rst`) and the structure as
+built (run 34, `runs/signoff_run34.rst`). Each missed target is listed in
+`signoff/pending` with its best figure and cause, which holds no sign-off
+item.
+
+Release 1.0 is run 22's database, built from 57becc0. A clean rebuild of
+57becc0 did not repeat it: it gave SIGNOFF FAIL on slack, because the
 clock-tree stage ended with `optimize_mirroring`, whose result depends on
-the session's memory layout, so that two builds of one commit mirrored
-different cells and parted at global routing, and because the ECO judged
-its result with port references from before its own clock changes
-(`runs/repeatable_builds.rst`). Release 1.0.1 builds without that
+the session's memory layout, and because the ECO judged its result with
+port references from before its own clock changes
+(`runs/repeatable_builds.rst`). Release 1.0.1 (2a325a9) builds without that
 mirroring, with an ECO that repeats its repair on extracted timing in both
-modes until no endpoint misses and no pin is over a slew, capacitance or
-fanout limit, and with a finish stage that stops on any such pin. Runs 27
-and 28 (09f248a, before the electrical check) repeated each other byte for
-byte but failed sign-off on the slew of one 79-load net in the QR unit
-(`runs/signoff_run27.rst`).
-
-![routed layout](runs/route_run29.png)
-
-The picture is the routed four-lane block of run 29 (macros, standard cells
-and signal wires, without the power grid).
+modes until no endpoint misses and no pin is over a limit, and with a finish
+stage that stops on any such pin (`runs/release_1_0_1.rst`).
 
 ## Targets and results
 
-Every figure below is from run 29 (`runs/signoff_run29.rst`), `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 2a325a9 with an empty build
-folder, run once without a stop, unless the row says otherwise; run 30 gave
+Every figure below is from run 35 (`runs/signoff_run35.rst`), `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 9374f32 with an empty build
+folder, run once without a stop, unless the row says otherwise; run 36 gave
 the same figures. `runs/signoff.csv` is the record that this run's `signoff
-run --record` wrote. The commits after 2a325a9 change records and documents
+run --record` wrote. The commits after 9374f32 change records and documents
 only, nothing that the build reads.
 
-| target | specification | measured in run 29 | check |
+| target | specification | measured in run 35 | check |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (lock, frozen, antenna, rebuilt, levels, faults and record not applicable); run 30 also passed record, 15 of 15 against release 1.0 | sign-off |
-| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +3.3 ps at SS, +118.2 ps at TT, +165.6 ps at FF | sign-off `slack` |
-| hold at SS and FF | hold slack of 0 or more | +6.2 ps at SS, +1.3 ps at FF | sign-off `slack` |
-| scan shift at 100 MHz | setup and hold of 0 or more | +4,661.8 ps of setup at SS, +1.3 ps of hold at FF | sign-off `slack` |
-| clock skew | at most 80 ps | clk registers 59.1 ps at SS, 58.3 ps at FF; aclk 3.9 ps at SS (sign-off's own skew figure: 55.6 ps) | `make check-layout` |
-| port register skew | within 47.1 ps of the mean port arrival | 22.6 ps (clk), 1.7 ps (aclk) at SS | sign-off `clocks` |
-| clock-pin slew at TT | at most 60 ps | 39.1 ps, 0 of 11,106 pins over | sign-off `clocks` |
-| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 280.7 ps at SS and 287.9 ps at FF | sign-off `electrical` |
-| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.72% (19.0 mV) on VDD, 1.87% on VSS | sign-off `ir` |
-| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes (68,324 markers in 18 stock rules), and pass | sign-off `drc`, `lvs` |
-| RTL against the final netlist | equivalent | pass: 11,285 of 11,393 register next states and all 1,364 SRAM inputs proved; 108 of 35,240 compare points rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults and record not applicable) | sign-off |
+| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +3.3 ps at SS, +116.2 ps at TT, +165.0 ps at FF | sign-off `slack` |
+| hold at SS and FF | hold slack of 0 or more | +11.6 ps at SS, +3.2 ps at FF | sign-off `slack` |
+| scan shift at 100 MHz | setup and hold of 0 or more | +4,683.6 ps of setup at SS, +3.2 ps of hold at FF | sign-off `slack` |
+| clock skew | at most 80 ps | clk registers 59.4 ps at SS, 63.8 ps at FF; aclk 4.2 ps at SS (sign-off's own skew figure: 59.4 ps) | `make check-layout` |
+| port register skew | within 47.1 ps of the mean port arrival | 20.8 ps (clk), 1.5 ps (aclk) at SS | sign-off `clocks` |
+| clock-pin slew at TT | at most 60 ps | 35.1 ps, 0 of 11,106 pins over | sign-off `clocks` |
+| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 291.5 ps at SS and 260.7 ps at FF | sign-off `electrical` |
+| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.41% (16.9 mV) on VDD, 1.71% on VSS | sign-off `ir` |
+| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes (67,428 markers in the stock rules), and pass | sign-off `drc`, `lvs` |
+| RTL against the final netlist | equivalent | pass: 11,280 of 11,393 register next states and all 1,364 SRAM inputs proved; the other 113 rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
 | operand fanout after cloning | at most 24 loads | 24 at most (840 registers, 64 clones) | `make check-layout` |
 | scan shift through every chain | no wrong or unknown bit | 16 chains of 720 or 721 and 239 flops, 0 wrong or unknown bits | `make scan-shift` |
 | four-state reset | no control output unknown after reset | none unknown from cycle 6 on the final and the synthesized netlist | `make reset-x` |
 | 256-QAM element rate | at most 183 cycles an element | 128 cycles | bench `test=workload` |
 | lane latency | at most 10 cycles, equal to the model | 9 cycles, equal | lane unit test |
-| lane slack by stage | reported for the hand-off | every stage positive, stage 1 lowest at +3.3 ps at SS | `make handoff` |
+| lane slack by stage | reported for the hand-off | every stage positive, stage 4 lowest at +3.3 ps at SS | `make handoff` |
 | size | 82,000 cells, corrected from a first estimate of about 49,000 | 83,172 cells after synthesis | sign-off `size` |
 | die area | at most 44,233 um2, never grows | 44,232 um2 (413.69 x 106.92 um), fixed since RTL freeze | sign-off `goals` |
-| SLVT share | at most 32% of cells | 13.2% routed | `make check-layout` |
-| starting utilisation | 54% | 54.69% at the floorplan, within the own check's 1 point; 56.90% routed | `make check-layout` |
-| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 560,138 um of wire | sign-off `routing` |
-| power at the workload, TT | reported | 81.1 mW, of which 47.9 mW the SRAMs, counted twice (about 57 mW with each SRAM once at 3 mW), clock trees 10.2 mW | sign-off `power` |
+| SLVT share | at most 32% of cells | 13.3% routed | `make check-layout` |
+| starting utilisation | 54% | 54.69% at the floorplan, within the own check's 1 point; 56.56% routed | `make check-layout` |
+| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 552,240 um of wire | sign-off `routing` |
+| power at the workload, TT | reported | 78.5 mW, of which 47.9 mW the SRAMs, counted twice (about 55 mW with each SRAM once at 3 mW), clock trees 7.6 mW | sign-off `power` |
 | testbench | every LLR and beat cycle equal to the model | 16 of 16 items pass | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% of both | sign-off `coverage` |
 | mutants | 85% in all, 70% in control logic | 30 of 30, 18 of 20 | sign-off `mutants` |
 
-In run 29 the ECO's first round read -13.8 ps of setup at SS, -6.8 ps of
-hold at FF, a clk register skew of 115.6 ps and 26 pins over the slew limit
-on its extracted database. It inserted 4 buffers on 3 nets for slew,
-brought the clock leaves into a window of 60 ps (17 leaf delay buffers
-removed, 12 added), resized or swapped 26 cells and added one hold buffer,
-and its second round read no miss: +3.3 ps of setup, +1.3 ps of hold at FF,
-0 pins over a limit, skew 59.1 ps. Run 21 (42f0abe) passed the sign-off
-command with a clk register skew of 97.5 ps at SS, since routing had drawn
-some upper nets of the QR unit's gated clock tree round by the core's south
-edge (`runs/clock_skew_run21.rst`); the ECO's clock leaf balance came from
-that run.
+In run 35 the ECO's first round read -21.1 ps of setup at SS (10
+endpoints), -3.2 ps of hold at FF, a clk register skew of 66.3 ps and no pin
+over a limit on its extracted database. It removed 2 leaf delay buffers and
+added 13 to bring the clock leaves together, inserted 3 buffers on 4 nets
+for slew and 15 hold buffers, and resized cells; its second round read
+-6.9 ps of setup at one endpoint and repaired it, and its third read no
+miss: +3.3 ps of setup, +3.2 ps of hold at FF, skew 59.4 ps
+(`runs/signoff_run34.rst`, whose databases equal run 35's).
 
 ## RTL freeze
 
@@ -112,9 +145,9 @@ bit-exact and cycle-exact model, the full RTL at `LANES = 4`, the top-level
 testbench with twelve runs against the model at full line and branch
 coverage, the unit testbenches, the constraints for both modes, the flow from
 synthesis to GDS with the ECO, the hand-off views and their check as the top
-would read them (`runs/handoff_run22.rst`), the project's own checks, and
-releases 1.0 and 1.0.1 (`runs/release_1_0.rst`,
-`runs/release_1_0_1.rst`).
+would read them (`runs/handoff_run35.rst`), the project's own checks, and
+releases 1.0, 1.0.1 and 1.1 (`runs/release_1_0.rst`,
+`runs/release_1_0_1.rst`, `runs/release_1_1.rst`).
 The planned size is 82,000 cells, corrected from a first estimate of about
 49,000 after synthesis at four lanes. Three lanes would give 76,969 cells but
 hold `elem_ready` low for 1.53 symbols in every slot after the first at the
@@ -122,50 +155,34 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 
 Open:
 
-- Release 1.1, a clock structure rebuilt for power and insertion delay, is
-  not made yet. The derived H-tree (implementation chapter, section Clock
-  structure of release 1.1) was not built: its centre-fed trunk gained
-  nothing in run 31 (`runs/tree_trial_run31.rst`). The tree as built
-  (same section, As built) keeps the west-fed spine with a 100 um pitch and
-  a rib buffer beside each spine buffer, so that the spine nets run
-  straight over the macros, `ICGx4` gates, and delay chains of `BUFx2`
-  that each drive one pin. On run 29's placement it reached the
-  registers 110 ps earlier at global route (442.5 against 552.3 ps mean at
-  SS) with a clock group power of 8.68 mW against 11.5 mW at SS on the
-  default activity (run 32, `runs/tree_trials_run32.rst`); before the ECO
-  the extracted clk register skew was 66.3 ps (run 34, 115.6 ps in run 29).
-  Run 34 found that the ECO repaired hold only as the functional
-  constraints show it, and stopped short of a shift-mode hold miss of
-  3.0 ps; de488f3 repairs it. Run 34, taken on to de488f3 from its routed
-  database, gave SIGNOFF PASS (27 checks, the power goal among them) and
-  passed the project's own checks (`runs/signoff_run34.rst`): 78.48 mW
-  for the block and 7.64 mW for the clock trees at TT on the workload
-  (81.07 and 10.20 mW in run 29), a mean clk register arrival of 410.3 ps
-  at SS from an ideal edge (498.5 ps), 66.3 ps of clk register skew before
-  the ECO (115.6 ps), 5,050 hold buffers (5,471), setup +3.3 ps at SS, hold
-  +11.6 ps at SS and +3.2 ps at FF, and a static drop of 2.41%. Missed
-  targets: the mean arrival (400 ps), the delay buffers (878 after the ECO
-  against 150), the final skew (59.4 and 63.8 ps at SS and FF against
-  50 ps), setup (+5 ps) and hold at FF (+5 ps). Run 34 is not a build from
-  an empty folder of one commit, and no second build of de488f3 was made:
-  the release still needs two `make signoff` runs of one commit from empty
-  build folders, the release verdict, its records and the hand-off
-  (`make handoff`, `make top-check`, the integration chapter). Release 1.0.1's
-  clock structure and its 5,471 hold buffers by class are the baseline
-  (`runs/clock_baseline_run29.rst`), and the sign-off's `equiv` and `rtl`
-  checks pass with a copy of the LLR unit's clock gate on run 29's final
-  database (`runs/gate_copy_trial.rst`). The sign-off configuration holds a
-  goal of at most 79.0 mW on the block's power, which release 1.0.1's
-  81.07 mW does not meet.
-- Repeatability: two builds of one commit side by side at the pinned
-  thread counts now write the same databases at every stage (runs 27 and
-  28, and runs 29 and 30); the SPEF and GDS files differ only in their
-  date fields. This was shown on one machine; builds on two machines were
+- Release 1.1's own targets that three clock structures missed (runs 31,
+  32 and 34) are listed in `signoff/pending` with their best figures and
+  causes: the mean clk register arrival (410.3 ps at SS against 400), the
+  clock delay buffers after the ECO (878 against 150), the final clk skew
+  (59.4 ps at SS and 63.8 ps at FF against 50), setup at SS (+3.3 ps against
+  +5) and hold at FF (+3.2 ps against +5). The derived H-tree and the gate
+  copies at the leaf clusters (implementation chapter, section Clock
+  structure of release 1.1) were not built; the tree as built keeps the
+  west-fed spine with ribs (same section, As built). `aclk` is matched to
+  `clk` at SS only: in run 35's views it reaches its registers 13.0 ps after
+  `clk` at SS and 8.7 ps before it at FF. The SRAM clock pins keep release
+  1.0.1's join, which was not chosen for the read paths. A larger margin
+  in the ECO for setup and hold was not tried.
+- The `ICGx4` gate's model for the gate-level checks
+  (`tests/gate/models`) repeats the model of the `ICGx1` gate in the locked
+  testbench, which cannot serve both.
+- Repeatability: two builds of one commit at the pinned thread counts now
+  write the same databases at every stage (runs 27 and 28, runs 29 and 30,
+  and runs 35 and 36); the SPEF and GDS files differ only in their date
+  fields, and in runs 35 and 36 the hand-off SDC files list two
+  `set_timing_derate` lines in a different order. This was shown on one machine; builds on two machines were
   not compared.
-- The finish stage's log reads -3.9 ps of hold over both corners where the
-  ECO and sign-off read +1.3 ps: it reads the constraints before the
-  extracted parasitics, so its port references differ from sign-off's. Its
-  reports are the flow's own; the line was not traced to a path.
+- The finish stage's log read -3.9 ps of hold over both corners in run 29
+  where the ECO and sign-off read +1.3 ps: it reads the constraints before
+  the extracted parasitics, so its port references differ from sign-off's.
+  In run 35 it reads +3.2 ps of setup and of hold, against sign-off's +3.3
+  and +3.2 ps. Its reports are the flow's own; run 29's line was not traced
+  to a path.
 - The placement stage still runs `optimize_mirroring`. Runs 20 to 28 wrote
   the same placed database, but the command orders nets of equal length by
   their addresses there too (`runs/repeatable_builds.rst`).
@@ -173,12 +190,12 @@ Open:
   slack there is -15.2 ps instead of run 22's +5.6 ps, and global routing
   draws 2.1% more wire; the ECO repairs what remains. A mirroring step that
   does not depend on memory addresses would win this back.
-- The hold slack at FF is +1.3 ps in run 29 (+1.7 ps in run 22). The ECO
-  repairs hold with a margin of 3 ps before the changed nets are drawn
-  again, and its reading after its router was +1.3 ps.
+- The hold slack at FF is +3.2 ps in run 35 (+1.3 ps in run 29, +1.7 ps in
+  run 22). The ECO repairs hold with a margin of 3 ps before the changed
+  nets are drawn again.
 - The ECO's clock leaf balance works on leaves and leaf delay buffers; the
-  tree stage itself still balances on an estimate that routing does not
-  keep (`runs/clock_skew_run21.rst`).
+  tree stage itself still balances on an estimate, which routing kept within
+  -12.9 to +25.1 ps by branch in run 34 (`runs/signoff_run34.rst`).
 - The ECO's router left 4 end-of-line markers on M4 on run 20's database,
   which three rounds of drawing the two nets again did not clear
   (`runs/eco_route_run20.rst`).
