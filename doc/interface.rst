@@ -17,7 +17,8 @@ transfer happens only at an even edge.
 Ports
 -----
 
-The reset value is the value of an output while its own domain is in reset.
+The reset value is the value of an output from the second edge of its clock
+in reset on. The ready and valid outputs are low in every cycle of the reset.
 
 .. list-table::
    :header-rows: 1
@@ -237,11 +238,31 @@ Element port
 ------------
 
 An RE is taken in every cycle in which ``elem_valid`` and ``elem_ready`` are
-both high. ``elem_ready`` is a register of the front end and is low in every
-cycle in which the core is in reset. The conditions under which the front end
-holds ``elem_ready`` low (a full skid buffer, a DMRS symbol waiting for its
-channel bank or the estimator, a slot's first RE waiting for its context, a
-full resource grid) are given in the front end chapter (:doc:`units/front_end`).
+both high, and in no other cycle. ``elem_valid`` may fall again before the RE
+has been taken, which withdraws the offer. ``elem_ready`` is a register of the
+front end and is low in every cycle in which the core is in reset. The
+conditions under which the front end holds ``elem_ready`` low (a full input
+buffer, a DMRS symbol waiting for its channel bank or the estimator, a slot's
+first RE waiting for its context, a full resource grid) are given in the front
+end chapter (:doc:`units/front_end`).
+
+The front end counts the REs of the slot being received at the port, which
+are the ``168 * N_RB`` REs (14 symbols of ``12 * N_RB``) from its first RE
+on. A start is pending at ``clk`` edge ``t`` when the core holds a pending
+start and ``rst_bus`` is low, both as sampled at ``t``. A start performed at
+``aclk`` edge ``s`` sets the core's pending start at ``clk`` edge ``s + 1``,
+so it is pending at ``t`` when ``s <= t - 2`` and no reset has cleared it. An
+RE with ``elem_first`` taken at edge ``t`` while no slot is open at the port,
+with a start pending, opens the slot, and the start is bound to the slot at
+that edge. The core's pending start is cleared and its configuration is
+copied into the slot's own configuration set, so a new start can be accepted
+while the slot waits. Nothing about the slot depends on the bus domain after
+edge ``t``.
+
+The first RE then waits in the two-entry input buffer, behind any older RE,
+until its slot context is free and the DMRS estimator has finished its
+symbol, and the slot then becomes active. ``elem_ready`` is low while the
+buffer is full.
 
 With four lanes and REs at the carrier's rate (24 RBs, 256-QAM, DMRS in
 symbols 3 and 10, ten data symbols, one symbol of 288 REs every 37,940
@@ -250,11 +271,15 @@ REs of a symbol spread evenly and 1 cycle (at each slot's first RE) with a
 symbol's REs in one burst. The FFT needs no storage beyond its own output
 register for this case. Bench run ``test=realtime`` checks the even case.
 
-After a start has been accepted, REs are taken and dropped until one with
-``elem_first``, which opens the slot. With no start pending every RE is taken
-and dropped, and one with ``elem_first`` sets the missed-slot error. An
-``elem_first`` inside a slot sets the misplaced-first error, and the RE is
-processed as an ordinary RE.
+REs without ``elem_first`` that are taken while no slot is open are dropped.
+An RE with ``elem_first`` that is taken while no slot is open and no start is
+pending is a missed slot. It is dropped and sets ``ERROR.MISSED_SLOT``. An RE
+with ``elem_first`` that is taken while a slot is open is a misplaced first.
+It sets ``ERROR.MISPLACED_FIRST`` and is processed as an ordinary RE of the
+open slot. Either RE, taken at ``clk`` edge ``t`` into an empty input buffer,
+sets its bit at edge ``t + 2`` or ``t + 3``, whichever is an ``aclk`` edge. An
+RE that waits in the input buffer, behind an older RE or as a misplaced first
+held at the head, sets its bit later by the time that it waits.
 
 LLR port
 --------
@@ -432,10 +457,12 @@ in symbols 1, 2, 4 to 9, 11 and 12.
      - meaning
    * - 0
      - ``START_PENDING``
-     - a start has been accepted and its slot's first RE has not been taken
+     - a start has been accepted and not yet bound to a slot, see
+       `Start command`_
    * - 1
      - ``SLOT_ACTIVE``
-     - the element port is receiving a slot
+     - a slot is active, from the end of its first RE's wait in the input
+       buffer until its last RE leaves the buffer
    * - 2
      - ``CORE_IN_RESET``
      - the core domain is in reset
@@ -454,11 +481,12 @@ in symbols 1, 2, 4 to 9, 11 and 12.
      - a start is refused because a start is pending
    * - 2
      - ``MISPLACED_FIRST``
-     - an RE with ``elem_first`` arrives inside a slot
+     - an RE with ``elem_first`` is taken while a slot is open, see
+       `Element port`_
    * - 3
      - ``MISSED_SLOT``
-     - an RE with ``elem_first`` arrives with no start pending, so its slot
-       is dropped
+     - an RE with ``elem_first`` is taken while no slot is open and no start
+       is pending, and its slot is dropped
    * - 4
      - ``START_REFUSED``
      - a start is refused because ``MISSED_SLOT`` is set
@@ -611,11 +639,18 @@ are not limited. Symbols in neither mask do not count.
 An accepted start copies the configuration into the core's pending set one
 ``clk`` cycle after the write is performed. The next write is performed three
 ``aclk`` cycles later at the earliest, so software can rewrite the
-configuration as soon as the start's response arrives. ``STATUS.START_PENDING``
-is high from the edge at which the start is accepted until the slot's first RE
-is taken, or until either reset clears the pending start. A refused start
-changes nothing but ``ERROR``. Software clears ``ERROR.MISSED_SLOT`` to allow
-starts again.
+configuration as soon as the start's response arrives.
+
+``STATUS.START_PENDING`` is high from the edge at which the start is accepted
+until the start is bound to a slot at ``clk`` edge ``t`` (see
+`Element port`_), or until either reset clears the pending start. A
+``STATUS`` read whose address is taken at edge ``t + 1`` or ``t + 2``,
+whichever is an ``aclk`` edge, or later shows ``START_PENDING`` low unless a
+later start has been performed. A start performed at an ``aclk`` edge after
+``t`` is checked as not pending.
+
+A refused start changes nothing but ``ERROR`` and is answered OKAY. Software
+clears ``ERROR.MISSED_SLOT`` to allow starts again.
 
 Interrupt
 ---------
@@ -633,7 +668,9 @@ The slot-done event is registered at that edge and takes effect one
 ``aclk`` edge later. When the beat with ``llr_last`` leaves the port at edge
 ``m``, the event is sampled at edge ``m + 1`` or ``m + 2``, whichever is an
 ``aclk`` edge, and ``IRQ_STATUS.SLOT_DONE`` is set and ``SLOT_COUNT``
-incremented at edge ``m + 3`` or ``m + 4``.
+incremented at edge ``m + 3`` or ``m + 4``. An event sampled while ``rst_bus``
+is high is lost, and so is a slot-done event that would take effect while it
+is high.
 
 Resets
 ------
@@ -651,8 +688,9 @@ its clock in reset on.
 No port completes a transfer while the logic behind it is in reset.
 ``elem_ready`` and ``llr_valid`` are low in every cycle of ``rst_core``. The
 register port's ready and valid outputs are low in every cycle of
-``rst_bus``. The register port is ready in the first ``aclk`` cycle after
-``rst_bus`` ends, unless the core is in reset.
+``rst_bus``. In the first ``aclk`` cycle after ``rst_bus`` ends,
+``s_axi_arready`` is high, and so are ``s_axi_awready`` and ``s_axi_wready``
+unless the core was in reset in the ``clk`` cycle before that ``aclk`` cycle.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -661,7 +699,7 @@ A core reset clears the core domain: the slot in progress, the pending start,
 both slot contexts, the resource grid, the queues, the lanes and the output
 buffer. The register file keeps its contents, and the configuration written
 before the reset is used by the next start. After the reset the front end
-drops REs until a start is accepted and an RE with ``elem_first`` arrives.
+drops REs until an RE with ``elem_first`` is taken while a start is pending.
 
 While the core is in reset, ``s_axi_awready`` and ``s_axi_wready`` are low, so
 that no start is taken and lost. They fall at the first ``aclk`` edge after a
@@ -670,26 +708,34 @@ cycle out of reset. A write whose transfers completed before they fell waits
 and is performed after the reset. Reads complete as usual, and
 ``STATUS.CORE_IN_RESET`` reads 1. A start performed at the edge at which the
 core reset asserts, or earlier, is cleared by the reset like any pending
-start.
+start. ``STATUS.START_PENDING`` can still read 1 at the ``aclk`` edge after a
+start performed at the edge at which the core reset asserts.
 
 Bus reset alone
 ~~~~~~~~~~~~~~~
 
 A bus reset restores every register to its reset value, clears ``ERROR``,
 ``IRQ_STATUS``, ``SLOT_COUNT`` and ``irq``, and drops a write or read in
-progress without a response. The core sees the bus reset and clears its
-pending start. A slot already receiving or being detected finishes on its own
-context, and its beats leave the LLR port as usual. No further slot starts
-until software writes a new start after the reset.
+progress without a response. It cancels a pending start when ``rst_bus`` is
+high at the ``clk`` edge ``t`` at which the slot's first RE is taken, or at an
+earlier ``clk`` edge while the start is pending. That first RE is then a
+missed slot, and its ``MISSED_SLOT`` event is lost if it is sampled while
+``rst_bus`` is high. A bus reset whose ``rst_bus`` is first high at a ``clk``
+edge after ``t`` leaves the slot alone. The slot is received and detected on
+its own context, and its beats leave the LLR port as usual. No further slot
+starts until software writes a new start after the reset.
 
 Where requests meet
 -------------------
+
+The requests of a row meet at one ``aclk`` edge unless the row gives their
+edges.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - requests at one ``aclk`` edge
+   * - requests
      - outcome
    * - a read and a write of one register
      - the read returns the value before the write
@@ -706,10 +752,19 @@ Where requests meet
    * - a start and any other event
      - the start is checked as if the event had not arrived, and the event
        sets its bit
-   * - a start and the core taking the first RE of the pending slot
-     - the start is checked against ``START_PENDING`` of the ``clk`` cycle
-       before the edge, so it is refused if that cycle still showed the
-       pending start
+   * - a start at ``aclk`` edge ``s`` and the binding of the pending start
+       to a slot's first RE at ``clk`` edge ``t``
+     - the start is refused and sets ``START_WHILE_PENDING`` if ``s <= t``,
+       and is checked as not pending if ``s > t``
+   * - a start at ``aclk`` edge ``s`` and an RE with ``elem_first`` taken at
+       ``clk`` edge ``t`` while no slot is open and no earlier start is
+       pending
+     - the slot opens if ``s <= t - 2``. A start performed later, up to the
+       ``aclk`` edge before the one that sets ``MISSED_SLOT``, comes too
+       late. The RE is a missed slot, and the start, if accepted, stays
+       pending for the next slot. From the edge that sets ``MISSED_SLOT`` on
+       (``t + 2`` or ``t + 3`` for an RE taken into an empty input buffer),
+       the start is refused
    * - a start and an assertion of the core reset
      - the start is cleared by the reset
    * - a read of ``SLOT_COUNT`` or ``IRQ_STATUS`` and a slot-done event

@@ -95,17 +95,20 @@ Synthesis), which gives 84,861 cells.
 Three lanes would give 76,969 cells but cannot keep up with the FFT. With DMRS
 in symbols 3 and 10 and REs spread evenly at the carrier's rate, data symbols
 4 to 9 of a slot are not all detected before symbol 3 of the next slot needs
-their channel bank. ``elem_ready`` is then held low for 1.53 symbols in every
-slot after the first. With four lanes it is never held low in this case
-(front end chapter, section Longest elem_ready stall).
+their channel bank. The front-end model estimates that ``elem_ready`` is then
+held low for 1.53 symbols in every slot after the first. With four lanes it is
+never held low in this case (front end chapter, section Longest elem_ready
+stall).
 
 Slot configuration
 ------------------
 
 Software writes the slot configuration registers and then a start command
 (:doc:`interface`). The configuration is checked when the start is written and
-is copied into the pending set in the core domain. The pending set becomes one
-of the two slot contexts when the slot's first RE (``elem_first``) is taken.
+is copied into the pending set in the core domain. The pending set is copied
+into the slot's own configuration set when the slot's first RE
+(``elem_first``) is taken at the element port, and that set becomes one of the
+two slot contexts when the slot is activated (see Slot processing below).
 
 .. list-table:: Slot fields
    :header-rows: 1
@@ -458,10 +461,16 @@ symbol each, and a channel SRAM is overwritten only after the QR unit has read
 every element that needs its old contents.
 
 Two slot contexts hold the configuration and the LLR weight. Slots use them in
-turn. A slot's first RE is held (``elem_ready`` low) while the context that it
-would load is still used by an element of an earlier slot that has not left
-the LLR unit. The context number travels with every grid word, R-queue entry
-and candidate.
+turn. The front end counts the REs of the slot being received at the element
+port. When a slot's first RE is taken there with no slot open and a start
+pending, the start is bound to the slot at that clock edge, and its
+configuration is copied into the slot's own configuration set, so a new start
+can be accepted at once. The first RE then waits in the two-entry input
+buffer, behind any older RE, while the context that it would load is still
+used by an element of an earlier slot that has not left the LLR unit and while
+the DMRS estimator finishes a symbol. The slot is then activated.
+``elem_ready`` is low while the input buffer is full. The context number
+travels with every grid word, R-queue entry and candidate.
 
 The QR unit writes one entry to each R queue for every element. The sequencer
 reads both queues, issues the points of order A and then of order B to the

@@ -220,8 +220,12 @@ Runs
        offered in the first cycle after it. A bus reset while a slot is
        received and the next slot's start is pending, with a read and a write
        in the first cycle after it. The received slot finishes and the next
-       one is missed. Then the error is cleared and a last slot runs.
-     - 6, 7, 8, second review 3 and 4
+       one is missed. Then the error is cleared and a slot runs. Last, two
+       slots come back to back, and the second one's first RE is taken while
+       the estimator still works on the first one's DMRS symbol 13. A bus
+       reset starts in the cycle after that RE is taken, and the second slot
+       is detected.
+     - 6, 7, 8, second review 3 and 4, binding of the start at the port
    * - ``config``
      - A start with each of nine illegal configurations (``N_RB`` 0 and 25,
        ``FIRST_RB + N_RB`` 276, slot number 20, overlapping masks, no DMRS
@@ -264,9 +268,13 @@ Runs
      -
    * - ``contexts``
      - Three slots of 1 RB and one data symbol with ``llr_ready`` low until
-       cycle 6000. The third slot's first RE is held until the first slot's
-       last beat can leave, and every LLR matches.
-     - second review 2
+       cycle 6000. The third slot's first RE is taken and waits in the input
+       buffer until the first slot's last beat can leave. While it waits,
+       ``STATUS`` shows no pending start, the next slot's start is written and
+       accepted, and a bus reset of three ``aclk`` cycles cancels that start
+       and leaves the waiting slot alone. The start is written again, and all
+       four slots are detected with ``ERROR`` at 0.
+     - second review 2, binding of the start at the port
    * - ``realtime``
      - 24 RBs, 256-QAM, DMRS in symbols 3 and 10, data in 1, 2, 4 to 9, 11
        and 12, one RE every 131.7 cycles (one symbol every 37,940 cycles),
@@ -316,76 +324,76 @@ with the CPU time that Verilator reports for it.
      - 370,615
      - 4,032
      - 2,880
-     - 10.6 s
+     - 4.6 s
      - pass, ``element_cycles`` 128.00
    * - ``modulation``
      - 41,117
      - 1,008
      - 408
-     - 0.9 s
+     - 0.5 s
      - pass, 94.00 cycles per 64-QAM element (limit 94)
    * - ``backpressure``
      - 31,737
      - 1,008
      - 324
-     - 0.6 s
+     - 0.4 s
      - pass
    * - ``resets``
-     - 11,537
-     - 1,048
-     - 97
-     - 0.2 s
+     - 30,359
+     - 1,384
+     - 289
+     - 0.3 s
      - pass
    * - ``config``
      - 13,503
      - 840
      - 108
-     - 0.3 s
+     - 0.2 s
      - pass
    * - ``first``
      - 11,287
      - 772
      - 108
-     - 0.2 s
+     - 0.1 s
      - pass
    * - ``allocation``
      - 78,767
      - 5,040
      - 828
-     - 1.5 s
+     - 0.9 s
      - pass
    * - ``degenerate``
      - 16,937
      - 1,008
      - 156
-     - 0.4 s
+     - 0.2 s
      - pass
    * - ``registers``
      - 7,247
      - 840
      - 36
-     - 0.2 s
+     - 0.1 s
      - pass
    * - ``contexts``
-     - 8,721
-     - 504
-     - 36
-     - 0.1 s
+     - 19,001
+     - 672
+     - 108
+     - 0.2 s
      - pass
    * - ``realtime``
      - 786,707
      - 5,760
      - 3,456
-     - 17.2 s
+     - 8.5 s
      - pass, longest wait of an offered RE 0 cycles
    * - ``collisions``
      - 15,009
      - 336
      - 120
-     - 0.3 s
+     - 0.2 s
      - pass
 
-The twelve runs take 32.6 s of CPU time together, within the 40 s that
+The twelve runs take 16.1 s of CPU time together, within the 40 s that
 sign-off allows for all runs. Every LLR, beat cycle, ``elem_ready`` value,
 response and ``irq`` value agrees with the model in every run. The limit of the ``modulation`` rate check is 94 cycles, not the 32 of the
 specification's table (section Clocks and throughput): the QR unit takes one
@@ -476,6 +484,18 @@ vectors. None of these copies is kept.
      - a start is not refused after a missed slot
      - ``config``
      - cycle 1807, ``ERROR`` reads 0x18 where the copy gives 0x08
+
+The binding of a start to its slot's first RE at the port is checked by the
+last part of ``resets`` and by ``contexts``. Both runs fail against the front
+end of release 1.1, whose RTL bound the start only when the first RE left the
+input buffer. ``contexts`` fails at cycle 805, where ``STATUS`` reads 0x1 for
+0x0 while the third slot's first RE waits, and then at cycle 864, where
+``irq`` rises for the refused start. ``resets`` fails at cycle 11,651, where
+the front end drops the rest of the slot whose first RE met the bus reset.
+Run through the model of release 1.1, the generator stops on both runs: the
+third slot of ``contexts`` is dropped by the bus reset, so its third RE is
+taken at cycle 1007 before ``llr_ready`` rises, and the last slot of
+``resets`` is not detected.
 
 Finding 4 (the kit's OR-write SRAM model) is covered by every run, since every
 run after its first slot rewrites grid, channel and R-queue words, and the
@@ -657,6 +677,16 @@ runs as described above. Two survivors are left:
   under any stimulus, as shown below. The sign-off proof does not finish on
   the whole design in its time, so the mutant stays a survivor.
 
+Draw after the start binding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Binding the start to its slot at the port changed the front end's RTL, and
+with it the draw. On that RTL the mutant check (``make check-bench``) catches
+30 of 30 mutants over all modules, with one more proved equivalent, and 19 of
+20 in control logic. The one survivor, numbered 109 in this draw, is the
+sequencer mutant that is numbered 108 below, and the argument below holds for
+it unchanged.
+
 Lane restart while idle
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -738,11 +768,10 @@ Readings of the specification
 
 Where the documents leave a choice, the bench reads them as follows.
 
-* The specification holds a slot's first RE "with ``elem_ready`` low" while
-  its context is in use. The front end takes that RE and the next into its
-  two-entry input buffer and lowers ``elem_ready`` only then, so the port
-  shows the hold two REs later. The bench checks the port as the model gives
-  it, and the generator checks that the third RE of the held slot waits.
+* A slot's first RE and the next are taken into the two-entry input buffer
+  while the first waits for its context, so the port shows the wait two REs
+  later. The bench checks the port as the model gives it, and the generator
+  checks that the third RE of the waiting slot waits.
 * The carrier's real rate is taken as one RE every 37,940 / 288 cycles,
   spread evenly (RE ``i`` from cycle ``200 + floor(i * 37940 / 288)``).
   ``elem_ready`` low between two REs is not seen by the FFT, so the stall is

@@ -86,6 +86,9 @@ class FrontEnd:
         self.pending_valid = 0
         self.pending = {name: 0 for name, _ in CONFIG_FIELDS}
         self.pending_last_k = 0
+        self.port_left = 0
+        self.bound = {name: 0 for name, _ in CONFIG_FIELDS}
+        self.bound_last_k = 0
         self.act = {name: 0 for name in ACT_FIELDS}
         self.act_valid = 0
         self.act_ctx = 0
@@ -197,8 +200,7 @@ class FrontEnd:
 
         # head of the input buffer
         head_valid = len(self.buffer) > 0
-        head_data, head_first = self.buffer[0] if head_valid else (0, 0)
-        pending = self.pending_valid and not bus_in_reset
+        head_data, head_first, head_opener = self.buffer[0] if head_valid else (0, 0, 0)
         dm_free = (not self.dm_valid) or dm_ready
         full = ((self.wp - self.free_words) & WORD_POINTER) == RING_WORDS
         consume = False
@@ -207,11 +209,8 @@ class FrontEnd:
         dm_load = False
         wr_load = False
         if head_valid and not self.receiving:
-            if pending:
-                if not head_first:
-                    consume = True
-                elif not self.ctx_busy[self.next_ctx] and not self.est_busy:
-                    activate = True
+            if head_opener:
+                activate = not self.ctx_busy[self.next_ctx] and not self.est_busy
             else:
                 consume = True
                 missed = bool(head_first)
@@ -272,12 +271,22 @@ class FrontEnd:
             self.reset(start_toggle)
             return
 
-        # input buffer
+        # input buffer; a first RE taken with no slot open at the port binds the pending start
+        taken_at_port = signals["elem_valid"] and self.ready
+        opener = int(bool(signals["elem_first"]) and self.port_left == 0 and bool(self.pending_valid)
+                     and not bus_in_reset)
+        opening = taken_at_port and opener
         buffer = self.buffer[1:] if consume else list(self.buffer)
-        if signals["elem_valid"] and self.ready:
-            buffer.append((signals["elem_data"], signals["elem_first"]))
+        if taken_at_port:
+            buffer.append((signals["elem_data"], signals["elem_first"], opener))
         following["buffer"] = buffer
         following["ready"] = int(len(buffer) < 2)
+        if opening:
+            following["port_left"] = 14 * (self.pending_last_k + 1) - 1
+            following["bound"] = dict(self.pending)
+            following["bound_last_k"] = self.pending_last_k
+        elif taken_at_port and self.port_left:
+            following["port_left"] = self.port_left - 1
 
         # pending set
         if bus_in_reset:
@@ -289,7 +298,7 @@ class FrontEnd:
             following["pending"] = {name: signals["cfg_" + name] & ((1 << width) - 1)
                             for name, width in CONFIG_FIELDS}
             following["pending_last_k"] = 12 * following["pending"]["n_rb"] - 1
-        elif activate:
+        elif opening:
             following["pending_valid"] = 0
 
         # activation into the next context
@@ -299,8 +308,8 @@ class FrontEnd:
         following["act_valid"] = int(activate)
         if activate:
             ctx = self.next_ctx
-            pending_set = self.pending
-            following["act"] = {name: pending_set[name] for name in ACT_FIELDS}
+            bound_set = self.bound
+            following["act"] = {name: bound_set[name] for name in ACT_FIELDS}
             following["act_ctx"] = ctx
             ctx_busy[ctx] = 1
             for name, key in (("ctx_last_k", None), ("ctx_dmrs", "dmrs_mask"),
@@ -308,11 +317,11 @@ class FrontEnd:
                               ("ctx_base", None)):
                 values = list(getattr(self, name))
                 if name == "ctx_last_k":
-                    values[ctx] = self.pending_last_k
+                    values[ctx] = self.bound_last_k
                 elif name == "ctx_base":
                     values[ctx] = self.next_bank
                 else:
-                    values[ctx] = pending_set[key]
+                    values[ctx] = bound_set[key]
                 following[name] = values
             following["next_ctx"] = 1 - ctx
         following["ctx_busy"] = ctx_busy
@@ -322,9 +331,9 @@ class FrontEnd:
             following["receiving"] = 1
             following["in_symbol"] = 0
             following["in_k"] = 0
-            following["in_last_k"] = self.pending_last_k
-            following["in_dmrs"] = self.pending["dmrs_mask"]
-            following["in_data"] = self.pending["data_mask"]
+            following["in_last_k"] = self.bound_last_k
+            following["in_dmrs"] = self.bound["dmrs_mask"]
+            following["in_data"] = self.bound["data_mask"]
             following["first_dmrs"] = 1
         elif taken:
             if symbol_end:

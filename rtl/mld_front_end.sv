@@ -40,13 +40,16 @@ module mld_front_end (
   logic         head_valid;
   logic [63:0]  head_data;
   logic         head_first;
+  logic         head_opener;
+  logic         elem_opener;
+  logic         elem_taken;
   logic         consume;
   logic         activate;
   logic         next_bank;
   logic         next_ctx_busy;
-  logic [8:0]   pending_last_k;
-  logic [13:0]  pending_dmrs_mask;
-  logic [13:0]  pending_data_mask;
+  logic [8:0]   bound_last_k;
+  logic [13:0]  bound_dmrs_mask;
+  logic [13:0]  bound_data_mask;
   logic [1:0]   ctx_base;
   logic [17:0]  ctx_last_k;
   logic [27:0]  ctx_dmrs_mask;
@@ -107,11 +110,14 @@ module mld_front_end (
     .elem_data(elem_data),
     .elem_valid(elem_valid),
     .elem_first(elem_first),
+    .elem_opener(elem_opener),
     .elem_ready(elem_ready),
+    .elem_taken(elem_taken),
     .consume(consume),
     .head_valid(head_valid),
     .head_data(head_data),
-    .head_first(head_first)
+    .head_first(head_first),
+    .head_opener(head_opener)
   );
 
   mld_slot_control u_slot_control (
@@ -129,15 +135,18 @@ module mld_front_end (
     .cfg_noise_override_en(cfg_noise_override_en),
     .start_toggle(start_toggle),
     .bus_in_reset(bus_in_reset),
+    .elem_taken(elem_taken),
+    .elem_first(elem_first),
+    .elem_opener(elem_opener),
     .activate(activate),
     .next_bank(next_bank),
     .ob_push(ob_push),
     .ob_last(ob_last),
     .ob_ctx(ob_ctx),
     .start_pending(start_pending),
-    .pending_last_k(pending_last_k),
-    .pending_dmrs_mask(pending_dmrs_mask),
-    .pending_data_mask(pending_data_mask),
+    .bound_last_k(bound_last_k),
+    .bound_dmrs_mask(bound_dmrs_mask),
+    .bound_data_mask(bound_data_mask),
     .next_ctx_busy(next_ctx_busy),
     .act_valid(act_valid),
     .act_ctx(act_ctx),
@@ -162,13 +171,12 @@ module mld_front_end (
     .head_valid(head_valid),
     .head_data(head_data),
     .head_first(head_first),
+    .head_opener(head_opener),
     .consume(consume),
-    .start_pending(start_pending),
-    .bus_in_reset(bus_in_reset),
     .next_ctx_busy(next_ctx_busy),
-    .pending_last_k(pending_last_k),
-    .pending_dmrs_mask(pending_dmrs_mask),
-    .pending_data_mask(pending_data_mask),
+    .bound_last_k(bound_last_k),
+    .bound_dmrs_mask(bound_dmrs_mask),
+    .bound_data_mask(bound_data_mask),
     .activate(activate),
     .next_bank(next_bank),
     .slot_active(slot_active),

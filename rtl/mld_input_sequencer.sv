@@ -4,13 +4,12 @@ module mld_input_sequencer (
   input  logic         head_valid,
   input  logic [63:0]  head_data,
   input  logic         head_first,
+  input  logic         head_opener,
   output logic         consume,
-  input  logic         start_pending,
-  input  logic         bus_in_reset,
   input  logic         next_ctx_busy,
-  input  logic [8:0]   pending_last_k,
-  input  logic [13:0]  pending_dmrs_mask,
-  input  logic [13:0]  pending_data_mask,
+  input  logic [8:0]   bound_last_k,
+  input  logic [13:0]  bound_dmrs_mask,
+  input  logic [13:0]  bound_data_mask,
   output logic         activate,
   output logic         next_bank,
   output logic         slot_active,
@@ -62,7 +61,6 @@ module mld_input_sequencer (
   logic        set_mark;
   logic        misplaced_pulse;
   logic        missed_pulse;
-  logic        pending_live;
   logic        dm_free;
   logic        first_position;
   logic        dm_load;
@@ -75,7 +73,6 @@ module mld_input_sequencer (
   logic        slot_end;
   logic        last_dmrs;
 
-  assign pending_live = start_pending && !bus_in_reset;
   assign dm_free = !dm_valid || dm_ready;
   assign ring_full = ring_words == 11'd1024;
   assign first_position = in_symbol == 4'd0 && k_first;
@@ -89,13 +86,9 @@ module mld_input_sequencer (
     dm_load = 1'b0;
     wr_load = 1'b0;
     if (head_valid && !slot_active) begin
-      if (pending_live) begin
-        if (!head_first) begin
-          consume = 1'b1;
-        end else begin
-          // the estimator still reads act_* while it finishes a symbol
-          activate = !next_ctx_busy && !est_busy;
-        end
+      if (head_opener) begin
+        // the estimator still reads act_* while it finishes a symbol
+        activate = !next_ctx_busy && !est_busy;
       end else begin
         consume = 1'b1;
         missed = head_first;
@@ -157,11 +150,11 @@ module mld_input_sequencer (
       slot_active <= 1'b1;
       in_symbol <= 4'd0;
       in_k <= 9'd0;
-      in_last_k <= pending_last_k;
-      in_dmrs <= pending_dmrs_mask;
-      in_data <= pending_data_mask;
+      in_last_k <= bound_last_k;
+      in_dmrs <= bound_dmrs_mask;
+      in_data <= bound_data_mask;
       k_first <= 1'b1;
-      k_last <= pending_last_k == 9'd0;
+      k_last <= bound_last_k == 9'd0;
     end else if (symbol_end) begin
       slot_active <= !slot_end;
       in_symbol <= in_symbol + 4'd1;

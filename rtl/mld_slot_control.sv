@@ -13,15 +13,18 @@ module mld_slot_control (
   input  logic        cfg_noise_override_en,
   input  logic        start_toggle,
   input  logic        bus_in_reset,
+  input  logic        elem_taken,
+  input  logic        elem_first,
+  output logic        elem_opener,
   input  logic        activate,
   input  logic        next_bank,
   input  logic        ob_push,
   input  logic        ob_last,
   input  logic        ob_ctx,
   output logic        start_pending,
-  output logic [8:0]  pending_last_k,
-  output logic [13:0] pending_dmrs_mask,
-  output logic [13:0] pending_data_mask,
+  output logic [8:0]  bound_last_k,
+  output logic [13:0] bound_dmrs_mask,
+  output logic [13:0] bound_data_mask,
   output logic        next_ctx_busy,
   output logic        act_valid,
   output logic        act_ctx,
@@ -46,6 +49,10 @@ module mld_slot_control (
   logic [1:0]  ctx_busy;
   logic [1:0]  ctx_release;
   logic [8:0]  cfg_last_k;
+  logic        opening;
+  logic        port_open;
+  logic [11:0] port_left;
+  logic [11:0] left_after_first;
   logic [4:0]  pending_n_rb;
   logic [8:0]  pending_first_rb;
   logic        pending_qam256;
@@ -54,12 +61,30 @@ module mld_slot_control (
   logic [7:0]  pending_llr_scale;
   logic [31:0] pending_noise_override;
   logic        pending_noise_override_en;
+  logic [8:0]  pending_last_k;
+  logic [13:0] pending_dmrs_mask;
+  logic [13:0] pending_data_mask;
+  logic [4:0]  bound_n_rb;
+  logic [8:0]  bound_first_rb;
+  logic        bound_qam256;
+  logic [15:0] bound_n_id;
+  logic [4:0]  bound_slot_number;
+  logic [7:0]  bound_llr_scale;
+  logic [31:0] bound_noise_override;
+  logic        bound_noise_override_en;
 
   assign start_seen = start_toggle != toggle_copy;
   assign cfg_last_k = {cfg_n_rb, 3'b000} + {1'b0, cfg_n_rb, 2'b00} - 9'd1;
   assign next_ctx_busy = ctx_busy[next_ctx];
   assign ctx_release[0] = ob_push && ob_last && !ob_ctx;
   assign ctx_release[1] = ob_push && ob_last && ob_ctx;
+
+  // a first RE taken with no slot open at the port binds the pending start to its slot at once,
+  // so that the slot no longer depends on the bus domain however long the RE then waits
+  assign port_open = port_left != 12'd0;
+  assign elem_opener = elem_first && !port_open && start_pending && !bus_in_reset;
+  assign opening = elem_taken && elem_opener;
+  assign left_after_first = {pending_last_k, 3'b000} + {1'b0, pending_last_k, 2'b00} + {2'b00, pending_last_k, 1'b0} + 12'd13;
 
   // pending set
   always_ff @(posedge clk) begin
@@ -75,8 +100,19 @@ module mld_slot_control (
       start_pending <= 1'b0;
     end else if (start_seen) begin
       start_pending <= 1'b1;
-    end else if (activate) begin
+    end else if (opening) begin
       start_pending <= 1'b0;
+    end
+  end
+
+  // REs of the open slot still to come at the port
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      port_left <= 12'd0;
+    end else if (opening) begin
+      port_left <= left_after_first;
+    end else if (elem_taken && port_open) begin
+      port_left <= port_left - 12'd1;
     end
   end
 
@@ -108,6 +144,35 @@ module mld_slot_control (
     end
   end
 
+  // bound set of the slot whose first RE has been taken
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      bound_n_rb <= 5'd0;
+      bound_first_rb <= 9'd0;
+      bound_qam256 <= 1'b0;
+      bound_dmrs_mask <= 14'd0;
+      bound_data_mask <= 14'd0;
+      bound_n_id <= 16'd0;
+      bound_slot_number <= 5'd0;
+      bound_llr_scale <= 8'd0;
+      bound_noise_override <= 32'd0;
+      bound_noise_override_en <= 1'b0;
+      bound_last_k <= 9'd0;
+    end else if (opening) begin
+      bound_n_rb <= pending_n_rb;
+      bound_first_rb <= pending_first_rb;
+      bound_qam256 <= pending_qam256;
+      bound_dmrs_mask <= pending_dmrs_mask;
+      bound_data_mask <= pending_data_mask;
+      bound_n_id <= pending_n_id;
+      bound_slot_number <= pending_slot_number;
+      bound_llr_scale <= pending_llr_scale;
+      bound_noise_override <= pending_noise_override;
+      bound_noise_override_en <= pending_noise_override_en;
+      bound_last_k <= pending_last_k;
+    end
+  end
+
   // estimator copy of the active slot
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -125,14 +190,14 @@ module mld_slot_control (
       act_valid <= activate;
       if (activate) begin
         act_ctx <= next_ctx;
-        act_n_rb <= pending_n_rb;
-        act_first_rb <= pending_first_rb;
-        act_n_id <= pending_n_id;
-        act_slot_number <= pending_slot_number;
-        act_dmrs_mask <= pending_dmrs_mask;
-        act_llr_scale <= pending_llr_scale;
-        act_noise_override <= pending_noise_override;
-        act_noise_override_en <= pending_noise_override_en;
+        act_n_rb <= bound_n_rb;
+        act_first_rb <= bound_first_rb;
+        act_n_id <= bound_n_id;
+        act_slot_number <= bound_slot_number;
+        act_dmrs_mask <= bound_dmrs_mask;
+        act_llr_scale <= bound_llr_scale;
+        act_noise_override <= bound_noise_override;
+        act_noise_override_en <= bound_noise_override_en;
       end
     end
   end
@@ -154,11 +219,11 @@ module mld_slot_control (
       for (int ctx = 0; ctx < 2; ctx++) begin
         if (activate && next_ctx == ctx) begin
           ctx_busy[ctx] <= 1'b1;
-          ctx_qam256[ctx] <= pending_qam256;
+          ctx_qam256[ctx] <= bound_qam256;
           ctx_base[ctx] <= next_bank;
-          ctx_last_k[ctx * 9 +: 9] <= pending_last_k;
-          ctx_dmrs_mask[ctx * 14 +: 14] <= pending_dmrs_mask;
-          ctx_data_mask[ctx * 14 +: 14] <= pending_data_mask;
+          ctx_last_k[ctx * 9 +: 9] <= bound_last_k;
+          ctx_dmrs_mask[ctx * 14 +: 14] <= bound_dmrs_mask;
+          ctx_data_mask[ctx * 14 +: 14] <= bound_data_mask;
         end
       end
     end

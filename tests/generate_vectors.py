@@ -583,6 +583,10 @@ def resets(lanes):
              llr_scale=18, snr_db=20.0, seed=44),
         Slot(n_rb=1, first_rb=63, qam256=0, dmrs=(2, 9), data=(3, 4, 10), n_id=104, slot_number=5,
              llr_scale=22, snr_db=20.0, seed=45),
+        Slot(n_rb=1, first_rb=274, qam256=1, dmrs=(13,), data=(7, 8, 9, 10, 11, 12), n_id=105, slot_number=6,
+             llr_scale=16, snr_db=26.0, seed=46),
+        Slot(n_rb=1, first_rb=266, qam256=0, dmrs=(3, 10), data=(1, 2, 4, 5, 6, 7, 8, 9, 11, 12), n_id=106,
+             slot_number=7, llr_scale=16, snr_db=20.0, seed=47),
     ]
     prologue(run)
     run.configure(20, slots[0])
@@ -633,6 +637,20 @@ def resets(lanes):
     run.write(missed_end + 40, bus.ERROR, 0x1F)
     run.configure(missed_end + 40, slots[4])
     first_4 = run.send(missed_end + 200, slots[4])
+
+    # two slots back to back: the second one's first RE is taken while the estimator still works on the first
+    # one's DMRS symbol 13, and aresetn falls in the cycle after it is taken
+    settle(run, lanes, horizon)
+    quiet = max(cycle for cycle, _, _ in run.result.beats) + 200
+    run.configure(quiet, slots[5])
+    firsts = chain(run, slots[5:], quiet + 100, lanes, horizon)
+    settle(run, lanes, horizon)
+    opener = run.result.taken[firsts[1]]
+    run.expect(run.result.taken[firsts[1] - 1] == opener - 1, "the last two slots did not arrive back to back")
+    late_bus = opener + 1
+    late_bus += late_bus % 2
+    late_bus_reset = (late_bus, late_bus + 6)
+    run.bus_resets.append(late_bus_reset)
     close(run, lanes, horizon)
 
     taken = run.result.taken
@@ -645,9 +663,10 @@ def resets(lanes):
     run.expect(run.register_reads(bus.STATUS)[0] & 4, "the status read during the core reset did not see it")
     run.expect(bus_reset[0] < taken[first_2 + 167], "the bus reset came after slot 2 was received")
     run.expect(taken[first_3] > bus_reset[1], "slot 3 began before the bus reset")
-    run.expect(len(run.result.beats) == len(cut_beats) + detected([slots[1], slots[2], slots[4]]),
-               "slots 1, 2 and 4 alone must be detected after the cut")
+    run.expect(len(run.result.beats) == len(cut_beats) + detected([slots[1], slots[2], slots[4], slots[5], slots[6]]),
+               "slots 1, 2, 4, 5 and 6 alone must be detected after the cut")
     run.expect(first_1 < first_4, "slot order")
+    run.expect(taken[firsts[1] + 2] > late_bus_reset[0], "slot 6's first RE stopped waiting before the bus reset")
     return run
 
 
@@ -919,7 +938,8 @@ def registers(lanes):
 
 
 def contexts(lanes):
-    run = Run("contexts", "three short slots with llr_ready low: the third slot waits for its context")
+    run = Run("contexts", "three short slots with llr_ready low: the third slot waits for its context through a "
+              "bus reset, and the next start is written while it waits")
     slots = [
         Slot(n_rb=1, first_rb=110, qam256=0, dmrs=(2,), data=(3,), n_id=1100, slot_number=1,
              llr_scale=16, snr_db=20.0, seed=101),
@@ -928,20 +948,42 @@ def contexts(lanes):
         Slot(n_rb=1, first_rb=112, qam256=0, dmrs=(2,), data=(3,), n_id=1102, slot_number=3,
              llr_scale=5, noise_override=30000, noise_override_en=1, snr_db=20.0, seed=103),
     ]
+    following = Slot(n_rb=1, first_rb=274, qam256=1, dmrs=(0, 1, 2, 4, 6, 8, 12), data=(3, 5, 7, 9, 11, 13),
+                     n_id=1103, slot_number=4, snr_db=26.0, seed=104)
     hold_end = 6000
     run.llr_ready = lambda: Windows([(0, hold_end)])
     prologue(run)
     run.configure(20, slots[0])
     firsts = chain(run, slots, 120, lanes, 30000)
     run.read(hold_end - 200, bus.STATUS)
+    run.send(120 + 3 * 14 * 12, following)
+    settle(run, lanes, 30000)
+    third = run.result.taken[firsts[2]]
+
+    # while the third slot's first RE waits: no start pending, the next start accepted, a bus reset that
+    # cancels that start and leaves the third slot alone, and the start written again
+    early = third + 10
+    early += early % 2
+    run.read(early, bus.STATUS)
+    run.configure(early + 20, following)
+    run.read(early + 100, bus.ERROR)
+    run.read(early + 100, bus.STATUS)
+    bus_reset = (early + 200, early + 206)
+    run.bus_resets.append(bus_reset)
+    run.configure(bus_reset[1] + 20, following)
     close(run, lanes, 30000)
+
     # the elem_first RE and the next wait in the two-entry input buffer, so the port holds the RE after them
     held = run.result.taken[firsts[2] + 2]
     run.expect(held > hold_end, f"the third slot's third RE was taken in cycle {held}, before "
                f"llr_ready rose in cycle {hold_end}")
-    run.expect(len(run.result.beats) == detected(slots), "not every slot was detected")
+    status = run.register_reads(bus.STATUS)
+    run.expect(status[0] & 1 == 0, f"STATUS read 0x{status[0]:x} while the third slot's taken first RE waited")
+    run.expect(status[1] & 1 == 1, "the start written while the first RE waited is not pending")
+    run.expect(status[2] & 1 == 1, "the start written after the bus reset is not pending")
+    run.expect(len(run.result.beats) == detected(slots + [following]), "not every slot was detected")
     errors = run.register_reads(bus.ERROR)
-    run.expect(errors == [0], f"error register {errors}")
+    run.expect(errors == [0, 0], f"error register {errors}")
     return run
 
 

@@ -17,9 +17,11 @@ no clock gate of its own.
    * - ``mld_front_end``
      - connects the modules below, the estimator and the SRAM wrappers
    * - ``mld_input_buffer``
-     - two-entry skid buffer at the element port, ``elem_ready``
+     - two-entry skid buffer at the element port, ``elem_ready``, the opener
+       flag of each entry
    * - ``mld_slot_control``
-     - start toggle, pending set, ``act_*`` fields, the two slot contexts
+     - start toggle, pending set, port count, bound set, ``act_*`` fields,
+       the two slot contexts
    * - ``mld_input_sequencer``
      - slot and symbol position, routing of each RE, grid write, DMRS stream,
        channel bank release, readable limit, error events
@@ -104,11 +106,11 @@ reset. The register is low during the reset and rises in the second cycle
 after it. The head entry is handled by the input sequencer, which consumes it
 or holds it for a reason listed under `elem_ready hold conditions`_.
 
-Both entries take ``elem_data`` and ``elem_first`` whenever they are free,
-whether or not an RE is offered, because an entry that is not counted is
-never read. The port inputs therefore reach the entries through at most two
-multiplexers, and the sequencer's decision drives only the last one of the
-head.
+Both entries take ``elem_data``, ``elem_first`` and ``elem_opener`` (see
+`Slots and contexts`_) whenever they are free, whether or not an RE is
+offered, because an entry that is not counted is never read. The port inputs
+therefore reach the entries through at most two multiplexers, and the
+sequencer's decision drives only the last one of the head.
 
 Slots and contexts
 ------------------
@@ -116,39 +118,59 @@ Slots and contexts
 The core keeps a copy of ``start_toggle``. At the first edge at which the two
 differ, every ``cfg_*`` field is loaded into the pending set together with
 ``12*n_rb - 1``, and ``start_pending`` rises. During ``rst_core`` or
-``bus_in_reset`` the copy follows the toggle and the pending set is cleared.
-A bus reset leaves the slot in progress and its context alone.
+``bus_in_reset`` the copy follows the toggle and ``start_pending`` is
+cleared.
 
-The input is idle or receiving. While idle, the head RE is treated as below.
-A pending set counts only while ``bus_in_reset`` is low.
+Slot control counts the REs of the slot being received at the port.
+``port_left`` holds the number of its REs still to come, and a slot is open
+at the port while ``port_left`` is not zero. ``elem_opener`` is high when
+``elem_first`` is high, no slot is open, ``start_pending`` is high and
+``bus_in_reset`` is low. An RE taken (``elem_taken`` high) with
+``elem_opener`` high opens the slot and binds the pending start to it at that
+edge:
+
+* ``port_left`` is loaded with ``168*n_rb - 1``,
+* ``start_pending`` falls, and
+* the pending set is copied into the bound set (``bound_*``).
+
+Every RE taken while the slot is open lowers ``port_left`` by one, also one
+with ``elem_first``. The bound set holds the configuration of the slot opened
+last until it is activated, so a new start can load the pending set while
+that slot waits, and neither a start nor a bus reset after the binding
+touches the slot. The input buffer holds two REs and a slot has at least 168,
+so a slot is always activated before the next one opens, and one bound set is
+enough.
+
+``elem_opener`` enters the input buffer with its RE, and the flag of the head
+entry is ``head_opener``. The input sequencer is idle or receiving. While
+idle, the head RE is treated as below.
 
 .. list-table::
    :header-rows: 1
 
-   * - pending set
-     - ``elem_first``
+   * - ``head_opener``
+     - ``head_first``
      - action
-   * - loaded
-     - 0
-     - RE dropped
-   * - loaded
+   * - 1
      - 1
      - slot activated, RE kept for the next cycle
-   * - none
+   * - 0
      - 0
      - RE dropped
-   * - none
+   * - 0
      - 1
      - RE dropped, ``event_missed_slot``
 
-At activation the pending set is copied into the next context and into the
-``act_*`` fields of the estimator, ``act_valid`` is high for one cycle,
-``start_pending`` falls and ``slot_active`` rises. The RE stays in the buffer
-and is handled in the next cycle as RE 0 of symbol 0. While receiving, every
-RE is counted, and one with ``elem_first`` anywhere but at RE 0 of symbol 0
-raises ``event_misplaced_first``. After the last RE of symbol 13,
-``slot_active`` falls and the input is idle again. Both events are stretched
-to two cycles so that ``aclk`` samples them.
+At activation the bound set is copied into the next context and into the
+``act_*`` fields of the estimator, ``act_valid`` is high for one cycle and
+``slot_active`` rises. The RE stays in the buffer and is handled in the next
+cycle as RE 0 of symbol 0. While receiving, every RE is counted, and one with
+``elem_first`` anywhere but at RE 0 of symbol 0 raises
+``event_misplaced_first`` when it is consumed. After the last RE of symbol 13,
+``slot_active`` falls and the input is idle again. The port count and the
+sequencer's position cover the same REs, so every RE that reaches the head
+while the input is idle was taken while no slot was open. Both events are
+stretched to two cycles so that ``aclk`` samples them.
 
 Slots use contexts 0 and 1 in turn, starting with 0 after a core reset.
 
@@ -175,8 +197,8 @@ Slots use contexts 0 and 1 in turn, starting with 0 after a core reset.
      - set at activation, cleared by ``ob_push`` with ``ob_last`` of the
        context
 
-A slot's ``elem_first`` RE is held while the context that it would load is
-busy, that is until the last LLR beat of the slot two back has been pushed.
+A slot's opening RE is held at the head while the context that it would load
+is busy, that is until the last LLR beat of the slot two back has been pushed.
 It is also held while the estimator still works on a DMRS symbol, because the
 estimator reads ``act_*`` while it finishes a slot's last DMRS symbol.
 
@@ -377,7 +399,7 @@ behind it. The head RE is held in these cases.
 
    * - head RE
      - held while
-   * - ``elem_first`` while idle with a pending set
+   * - ``head_opener`` while idle
      - one cycle for the activation, then while the next context is busy or
        a DMRS symbol is in estimation
    * - RE 0 of a DMRS symbol
@@ -444,10 +466,11 @@ one-cycle activation step lowers it for one cycle at each slot's first RE.
 
 With three lanes (172 cycles per 256-QAM element, ``--lane-cycles 172``) the
 lanes need 297,216 cycles for symbols 4 to 9, and symbol 3 of every later
-slot waits for its bank. ``elem_ready`` is then low for 58,042 cycles
-(1.53 symbols) per slot with REs spread evenly, or 20,651 cycles with bursts.
-The average rate suffices, and over six slots the wait is the same in every
-slot from the second on.
+slot waits for its bank. The front-end model, with the timing models of the
+QR unit and the lanes above, then estimates that ``elem_ready`` is low for
+58,042 cycles (1.53 symbols) per slot with REs spread evenly, or 20,651
+cycles with bursts. In the model the average rate suffices, and over six
+slots the wait is the same in every slot from the second on.
 
 Interpolation
 -------------
@@ -466,7 +489,8 @@ Reset
 ``rst_core`` clears every register of the unit, drops the slot in progress
 and the pending set, and restarts contexts, banks and the ring at 0. The SRAM
 contents are not cleared, and nothing reads a word before it is written
-again. ``bus_in_reset`` clears only the pending set.
+again. ``bus_in_reset`` clears only ``start_pending``. The port count, the
+bound set and every slot already opened are kept.
 
 Model and unit test
 -------------------
@@ -544,5 +568,11 @@ Choices where the specification is open
 * A channel SRAM is overwritten once the front end has read the estimates
   for every element that needs them, because the front end, not the QR unit,
   reads the channel SRAMs.
-* A pending set is not activated in a cycle with ``bus_in_reset`` high, so a
-  bus reset always cancels the pending start.
+* The specification binds a start to its slot when the slot's first RE is
+  taken at the port. Slot control makes that decision at the port from its
+  own count of the slot's REs (``port_left``), and the decision travels
+  through the input buffer with the RE as the opener flag. The configuration
+  waits in the bound set until activation copies it into the context and the
+  ``act_*`` fields, so the sequencer and the estimator never read the pending
+  set. A bus reset cancels a start only until its first RE has been taken
+  (``bus_in_reset`` is a term of ``elem_opener``).
