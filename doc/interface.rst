@@ -248,16 +248,16 @@ end chapter (:doc:`units/front_end`).
 
 The front end counts the REs of the slot being received at the port, which
 are the ``168 * N_RB`` REs (14 symbols of ``12 * N_RB``) from its first RE
-on. A start is pending at ``clk`` edge ``t`` when the core holds a pending
-start and ``rst_bus`` is low, both as sampled at ``t``. A start performed at
-``aclk`` edge ``s`` sets the core's pending start at ``clk`` edge ``s + 1``,
-so it is pending at ``t`` when ``s <= t - 2`` and no reset has cleared it. An
-RE with ``elem_first`` taken at edge ``t`` while no slot is open at the port,
-with a start pending, opens the slot, and the start is bound to the slot at
-that edge. The core's pending start is cleared and its configuration is
-copied into the slot's own configuration set, so a new start can be accepted
-while the slot waits. Nothing about the slot depends on the bus domain after
-edge ``t``.
+on. An RE with ``elem_first`` taken at ``clk`` edge ``t`` while no slot is
+open at the port opens the slot if a start is pending at edge ``t + 1``, and
+the start is bound to the slot at that edge. A start is pending at edge
+``t + 1`` when the core holds a pending start and ``rst_bus`` is low, both as
+sampled at ``t + 1``. A start performed at ``aclk`` edge ``s`` sets the core's
+pending start at ``clk`` edge ``s + 1``, so it is pending at ``t + 1`` when
+``s <= t - 1`` and no reset has cleared it. At the binding edge the core's
+pending start is cleared and its configuration is copied into the slot's own
+configuration set, so a new start can be accepted while the slot waits.
+Nothing about the slot depends on the bus domain after edge ``t + 1``.
 
 The first RE then waits in the two-entry input buffer, behind any older RE,
 until its slot context is free and the DMRS estimator has finished its
@@ -642,12 +642,12 @@ An accepted start copies the configuration into the core's pending set one
 configuration as soon as the start's response arrives.
 
 ``STATUS.START_PENDING`` is high from the edge at which the start is accepted
-until the start is bound to a slot at ``clk`` edge ``t`` (see
-`Element port`_), or until either reset clears the pending start. A
-``STATUS`` read whose address is taken at edge ``t + 1`` or ``t + 2``,
-whichever is an ``aclk`` edge, or later shows ``START_PENDING`` low unless a
-later start has been performed. A start performed at an ``aclk`` edge after
-``t`` is checked as not pending.
+until the start is bound to a slot at ``clk`` edge ``t + 1``, where ``t`` is
+the edge at which the slot's first RE is taken (see `Element port`_), or until
+either reset clears the pending start. A ``STATUS`` read whose address is
+taken at edge ``t + 2`` or ``t + 3``, whichever is an ``aclk`` edge, or later
+shows ``START_PENDING`` low unless a later start has been performed. A start
+performed at that edge or later is checked as not pending.
 
 A refused start changes nothing but ``ERROR`` and is answered OKAY. Software
 clears ``ERROR.MISSED_SLOT`` to allow starts again.
@@ -716,12 +716,12 @@ Bus reset alone
 
 A bus reset restores every register to its reset value, clears ``ERROR``,
 ``IRQ_STATUS``, ``SLOT_COUNT`` and ``irq``, and drops a write or read in
-progress without a response. It cancels a pending start when ``rst_bus`` is
-high at the ``clk`` edge ``t`` at which the slot's first RE is taken, or at an
-earlier ``clk`` edge while the start is pending. That first RE is then a
-missed slot, and its ``MISSED_SLOT`` event is lost if it is sampled while
-``rst_bus`` is high. A bus reset whose ``rst_bus`` is first high at a ``clk``
-edge after ``t`` leaves the slot alone. The slot is received and detected on
+progress without a response. With ``t`` the ``clk`` edge at which the slot's
+first RE is taken, it cancels a pending start when ``rst_bus`` is high at edge
+``t + 1``, or at an earlier ``clk`` edge while the start is pending. That
+first RE is then a missed slot, and its ``MISSED_SLOT`` event is lost if it is
+sampled while ``rst_bus`` is high. A bus reset whose ``rst_bus`` is first high
+at edge ``t + 2`` or later leaves the slot alone. The slot is received and detected on
 its own context, and its beats leave the LLR port as usual. No further slot
 starts until software writes a new start after the reset.
 
@@ -753,13 +753,13 @@ edges.
      - the start is checked as if the event had not arrived, and the event
        sets its bit
    * - a start at ``aclk`` edge ``s`` and the binding of the pending start
-       to a slot's first RE at ``clk`` edge ``t``
-     - the start is refused and sets ``START_WHILE_PENDING`` if ``s <= t``,
-       and is checked as not pending if ``s > t``
+       to a slot's first RE taken at ``clk`` edge ``t``
+     - the start is refused and sets ``START_WHILE_PENDING`` if
+       ``s <= t + 1``, and is checked as not pending if ``s >= t + 2``
    * - a start at ``aclk`` edge ``s`` and an RE with ``elem_first`` taken at
        ``clk`` edge ``t`` while no slot is open and no earlier start is
        pending
-     - the slot opens if ``s <= t - 2``. A start performed later, up to the
+     - the slot opens if ``s <= t - 1``. A start performed later, up to the
        ``aclk`` edge before the one that sets ``MISSED_SLOT``, comes too
        late. The RE is a missed slot, and the start, if accepted, stays
        pending for the next slot. From the edge that sets ``MISSED_SLOT`` on

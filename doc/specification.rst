@@ -463,7 +463,7 @@ every element that needs its old contents.
 Two slot contexts hold the configuration and the LLR weight. Slots use them in
 turn. The front end counts the REs of the slot being received at the element
 port. When a slot's first RE is taken there with no slot open and a start
-pending, the start is bound to the slot at that clock edge, and its
+pending, the start is bound to the slot at the next clock edge, and its
 configuration is copied into the slot's own configuration set, so a new start
 can be accepted at once. The first RE then waits in the two-entry input
 buffer, behind any older RE, while the context that it would load is still

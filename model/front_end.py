@@ -80,6 +80,7 @@ class FrontEnd:
         # input buffer
         self.buffer = []
         self.ready = 0
+        self.fresh = 0
 
         # pending set and contexts
         self.toggle_copy = start_toggle
@@ -198,6 +199,15 @@ class FrontEnd:
         start_toggle = signals["start_toggle"]
         following = {}
 
+        # the RE taken at the last edge is decided in this cycle: a first RE with no slot open at the
+        # port and a start pending binds the start
+        opening = False
+        if self.fresh:
+            data, first, _ = self.buffer[-1]
+            opener = int(bool(first) and self.port_left == 0 and bool(self.pending_valid) and not bus_in_reset)
+            self.buffer[-1] = (data, first, opener)
+            opening = bool(opener)
+
         # head of the input buffer
         head_valid = len(self.buffer) > 0
         head_data, head_first, head_opener = self.buffer[0] if head_valid else (0, 0, 0)
@@ -271,21 +281,21 @@ class FrontEnd:
             self.reset(start_toggle)
             return
 
-        # input buffer; a first RE taken with no slot open at the port binds the pending start
+        # input buffer
         taken_at_port = signals["elem_valid"] and self.ready
-        opener = int(bool(signals["elem_first"]) and self.port_left == 0 and bool(self.pending_valid)
-                     and not bus_in_reset)
-        opening = taken_at_port and opener
         buffer = self.buffer[1:] if consume else list(self.buffer)
         if taken_at_port:
-            buffer.append((signals["elem_data"], signals["elem_first"], opener))
+            buffer.append((signals["elem_data"], signals["elem_first"], 0))
         following["buffer"] = buffer
         following["ready"] = int(len(buffer) < 2)
+        following["fresh"] = int(bool(taken_at_port))
+
+        # port count and bound set
         if opening:
             following["port_left"] = 14 * (self.pending_last_k + 1) - 1
             following["bound"] = dict(self.pending)
             following["bound_last_k"] = self.pending_last_k
-        elif taken_at_port and self.port_left:
+        elif self.fresh and self.port_left:
             following["port_left"] = self.port_left - 1
 
         # pending set
@@ -308,7 +318,9 @@ class FrontEnd:
         following["act_valid"] = int(activate)
         if activate:
             ctx = self.next_ctx
-            bound_set = self.bound
+            # the slot opened in this cycle takes the pending set, as the bound set loads
+            bound_set = self.pending if opening else self.bound
+            bound_last_k = self.pending_last_k if opening else self.bound_last_k
             following["act"] = {name: bound_set[name] for name in ACT_FIELDS}
             following["act_ctx"] = ctx
             ctx_busy[ctx] = 1
@@ -317,7 +329,7 @@ class FrontEnd:
                               ("ctx_base", None)):
                 values = list(getattr(self, name))
                 if name == "ctx_last_k":
-                    values[ctx] = self.bound_last_k
+                    values[ctx] = bound_last_k
                 elif name == "ctx_base":
                     values[ctx] = self.next_bank
                 else:
@@ -331,9 +343,9 @@ class FrontEnd:
             following["receiving"] = 1
             following["in_symbol"] = 0
             following["in_k"] = 0
-            following["in_last_k"] = self.bound_last_k
-            following["in_dmrs"] = self.bound["dmrs_mask"]
-            following["in_data"] = self.bound["data_mask"]
+            following["in_last_k"] = bound_last_k
+            following["in_dmrs"] = bound_set["dmrs_mask"]
+            following["in_data"] = bound_set["data_mask"]
             following["first_dmrs"] = 1
         elif taken:
             if symbol_end:

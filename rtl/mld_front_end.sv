@@ -41,15 +41,16 @@ module mld_front_end (
   logic [63:0]  head_data;
   logic         head_first;
   logic         head_opener;
-  logic         elem_opener;
-  logic         elem_taken;
+  logic         fresh;
+  logic         fresh_first;
+  logic         fresh_opener;
   logic         consume;
   logic         activate;
   logic         next_bank;
   logic         next_ctx_busy;
-  logic [8:0]   bound_last_k;
-  logic [13:0]  bound_dmrs_mask;
-  logic [13:0]  bound_data_mask;
+  logic [8:0]   opened_last_k;
+  logic [13:0]  opened_dmrs_mask;
+  logic [13:0]  opened_data_mask;
   logic [1:0]   ctx_base;
   logic [17:0]  ctx_last_k;
   logic [27:0]  ctx_dmrs_mask;
@@ -110,14 +111,15 @@ module mld_front_end (
     .elem_data(elem_data),
     .elem_valid(elem_valid),
     .elem_first(elem_first),
-    .elem_opener(elem_opener),
     .elem_ready(elem_ready),
-    .elem_taken(elem_taken),
     .consume(consume),
     .head_valid(head_valid),
     .head_data(head_data),
     .head_first(head_first),
-    .head_opener(head_opener)
+    .head_opener(head_opener),
+    .fresh(fresh),
+    .fresh_first(fresh_first),
+    .fresh_opener(fresh_opener)
   );
 
   mld_slot_control u_slot_control (
@@ -135,18 +137,18 @@ module mld_front_end (
     .cfg_noise_override_en(cfg_noise_override_en),
     .start_toggle(start_toggle),
     .bus_in_reset(bus_in_reset),
-    .elem_taken(elem_taken),
-    .elem_first(elem_first),
-    .elem_opener(elem_opener),
+    .fresh(fresh),
+    .fresh_first(fresh_first),
+    .fresh_opener(fresh_opener),
     .activate(activate),
     .next_bank(next_bank),
     .ob_push(ob_push),
     .ob_last(ob_last),
     .ob_ctx(ob_ctx),
     .start_pending(start_pending),
-    .bound_last_k(bound_last_k),
-    .bound_dmrs_mask(bound_dmrs_mask),
-    .bound_data_mask(bound_data_mask),
+    .opened_last_k(opened_last_k),
+    .opened_dmrs_mask(opened_dmrs_mask),
+    .opened_data_mask(opened_data_mask),
     .next_ctx_busy(next_ctx_busy),
     .act_valid(act_valid),
     .act_ctx(act_ctx),
@@ -174,9 +176,9 @@ module mld_front_end (
     .head_opener(head_opener),
     .consume(consume),
     .next_ctx_busy(next_ctx_busy),
-    .bound_last_k(bound_last_k),
-    .bound_dmrs_mask(bound_dmrs_mask),
-    .bound_data_mask(bound_data_mask),
+    .opened_last_k(opened_last_k),
+    .opened_dmrs_mask(opened_dmrs_mask),
+    .opened_data_mask(opened_data_mask),
     .activate(activate),
     .next_bank(next_bank),
     .slot_active(slot_active),

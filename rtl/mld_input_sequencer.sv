@@ -7,9 +7,9 @@ module mld_input_sequencer (
   input  logic         head_opener,
   output logic         consume,
   input  logic         next_ctx_busy,
-  input  logic [8:0]   bound_last_k,
-  input  logic [13:0]  bound_dmrs_mask,
-  input  logic [13:0]  bound_data_mask,
+  input  logic [8:0]   opened_last_k,
+  input  logic [13:0]  opened_dmrs_mask,
+  input  logic [13:0]  opened_data_mask,
   output logic         activate,
   output logic         next_bank,
   output logic         slot_active,
@@ -150,11 +150,11 @@ module mld_input_sequencer (
       slot_active <= 1'b1;
       in_symbol <= 4'd0;
       in_k <= 9'd0;
-      in_last_k <= bound_last_k;
-      in_dmrs <= bound_dmrs_mask;
-      in_data <= bound_data_mask;
+      in_last_k <= opened_last_k;
+      in_dmrs <= opened_dmrs_mask;
+      in_data <= opened_data_mask;
       k_first <= 1'b1;
-      k_last <= bound_last_k == 9'd0;
+      k_last <= opened_last_k == 9'd0;
     end else if (symbol_end) begin
       slot_active <= !slot_end;
       in_symbol <= in_symbol + 4'd1;

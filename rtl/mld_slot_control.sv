@@ -13,18 +13,18 @@ module mld_slot_control (
   input  logic        cfg_noise_override_en,
   input  logic        start_toggle,
   input  logic        bus_in_reset,
-  input  logic        elem_taken,
-  input  logic        elem_first,
-  output logic        elem_opener,
+  input  logic        fresh,
+  input  logic        fresh_first,
+  output logic        fresh_opener,
   input  logic        activate,
   input  logic        next_bank,
   input  logic        ob_push,
   input  logic        ob_last,
   input  logic        ob_ctx,
   output logic        start_pending,
-  output logic [8:0]  bound_last_k,
-  output logic [13:0] bound_dmrs_mask,
-  output logic [13:0] bound_data_mask,
+  output logic [8:0]  opened_last_k,
+  output logic [13:0] opened_dmrs_mask,
+  output logic [13:0] opened_data_mask,
   output logic        next_ctx_busy,
   output logic        act_valid,
   output logic        act_ctx,
@@ -72,6 +72,17 @@ module mld_slot_control (
   logic [7:0]  bound_llr_scale;
   logic [31:0] bound_noise_override;
   logic        bound_noise_override_en;
+  logic [13:0] bound_dmrs_mask;
+  logic [13:0] bound_data_mask;
+  logic [8:0]  bound_last_k;
+  logic [4:0]  opened_n_rb;
+  logic [8:0]  opened_first_rb;
+  logic        opened_qam256;
+  logic [15:0] opened_n_id;
+  logic [4:0]  opened_slot_number;
+  logic [7:0]  opened_llr_scale;
+  logic [31:0] opened_noise_override;
+  logic        opened_noise_override_en;
 
   assign start_seen = start_toggle != toggle_copy;
   assign cfg_last_k = {cfg_n_rb, 3'b000} + {1'b0, cfg_n_rb, 2'b00} - 9'd1;
@@ -79,12 +90,25 @@ module mld_slot_control (
   assign ctx_release[0] = ob_push && ob_last && !ob_ctx;
   assign ctx_release[1] = ob_push && ob_last && ob_ctx;
 
-  // a first RE taken with no slot open at the port binds the pending start to its slot at once,
-  // so that the slot no longer depends on the bus domain however long the RE then waits
+  // a first RE taken at the port with no slot open binds the pending start to its slot in the next
+  // cycle, so that the slot no longer depends on the bus domain however long the RE then waits
   assign port_open = port_left != 12'd0;
-  assign elem_opener = elem_first && !port_open && start_pending && !bus_in_reset;
-  assign opening = elem_taken && elem_opener;
+  assign fresh_opener = fresh_first && !port_open && start_pending && !bus_in_reset;
+  assign opening = fresh && fresh_opener;
   assign left_after_first = {pending_last_k, 3'b000} + {1'b0, pending_last_k, 2'b00} + {2'b00, pending_last_k, 1'b0} + 12'd13;
+
+  // the slot opened in this cycle takes its configuration from the pending set, as the bound set loads
+  assign opened_n_rb = opening ? pending_n_rb : bound_n_rb;
+  assign opened_first_rb = opening ? pending_first_rb : bound_first_rb;
+  assign opened_qam256 = opening ? pending_qam256 : bound_qam256;
+  assign opened_dmrs_mask = opening ? pending_dmrs_mask : bound_dmrs_mask;
+  assign opened_data_mask = opening ? pending_data_mask : bound_data_mask;
+  assign opened_n_id = opening ? pending_n_id : bound_n_id;
+  assign opened_slot_number = opening ? pending_slot_number : bound_slot_number;
+  assign opened_llr_scale = opening ? pending_llr_scale : bound_llr_scale;
+  assign opened_noise_override = opening ? pending_noise_override : bound_noise_override;
+  assign opened_noise_override_en = opening ? pending_noise_override_en : bound_noise_override_en;
+  assign opened_last_k = opening ? pending_last_k : bound_last_k;
 
   // pending set
   always_ff @(posedge clk) begin
@@ -111,7 +135,7 @@ module mld_slot_control (
       port_left <= 12'd0;
     end else if (opening) begin
       port_left <= left_after_first;
-    end else if (elem_taken && port_open) begin
+    end else if (fresh && port_open) begin
       port_left <= port_left - 12'd1;
     end
   end
@@ -190,14 +214,14 @@ module mld_slot_control (
       act_valid <= activate;
       if (activate) begin
         act_ctx <= next_ctx;
-        act_n_rb <= bound_n_rb;
-        act_first_rb <= bound_first_rb;
-        act_n_id <= bound_n_id;
-        act_slot_number <= bound_slot_number;
-        act_dmrs_mask <= bound_dmrs_mask;
-        act_llr_scale <= bound_llr_scale;
-        act_noise_override <= bound_noise_override;
-        act_noise_override_en <= bound_noise_override_en;
+        act_n_rb <= opened_n_rb;
+        act_first_rb <= opened_first_rb;
+        act_n_id <= opened_n_id;
+        act_slot_number <= opened_slot_number;
+        act_dmrs_mask <= opened_dmrs_mask;
+        act_llr_scale <= opened_llr_scale;
+        act_noise_override <= opened_noise_override;
+        act_noise_override_en <= opened_noise_override_en;
       end
     end
   end
@@ -219,11 +243,11 @@ module mld_slot_control (
       for (int ctx = 0; ctx < 2; ctx++) begin
         if (activate && next_ctx == ctx) begin
           ctx_busy[ctx] <= 1'b1;
-          ctx_qam256[ctx] <= bound_qam256;
+          ctx_qam256[ctx] <= opened_qam256;
           ctx_base[ctx] <= next_bank;
-          ctx_last_k[ctx * 9 +: 9] <= bound_last_k;
-          ctx_dmrs_mask[ctx * 14 +: 14] <= bound_dmrs_mask;
-          ctx_data_mask[ctx * 14 +: 14] <= bound_data_mask;
+          ctx_last_k[ctx * 9 +: 9] <= opened_last_k;
+          ctx_dmrs_mask[ctx * 14 +: 14] <= opened_dmrs_mask;
+          ctx_data_mask[ctx * 14 +: 14] <= opened_data_mask;
         end
       end
     end

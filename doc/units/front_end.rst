@@ -106,11 +106,13 @@ reset. The register is low during the reset and rises in the second cycle
 after it. The head entry is handled by the input sequencer, which consumes it
 or holds it for a reason listed under `elem_ready hold conditions`_.
 
-Both entries take ``elem_data``, ``elem_first`` and ``elem_opener`` (see
-`Slots and contexts`_) whenever they are free, whether or not an RE is
-offered, because an entry that is not counted is never read. The port inputs
-therefore reach the entries through at most two multiplexers, and the
-sequencer's decision drives only the last one of the head.
+Both entries take ``elem_data`` and ``elem_first`` whenever they are free,
+whether or not an RE is offered, because an entry that is not counted is never
+read. The port inputs therefore reach the entries through at most two
+multiplexers, and the sequencer's decision drives only the last one of the
+head. Each entry also holds an opener flag (see `Slots and contexts`_).
+``fresh`` is high in the cycle after an RE is taken, and ``fresh_first`` is
+the ``elem_first`` of that newest entry.
 
 Slots and contexts
 ------------------
@@ -123,26 +125,29 @@ cleared.
 
 Slot control counts the REs of the slot being received at the port.
 ``port_left`` holds the number of its REs still to come, and a slot is open
-at the port while ``port_left`` is not zero. ``elem_opener`` is high when
-``elem_first`` is high, no slot is open, ``start_pending`` is high and
-``bus_in_reset`` is low. An RE taken (``elem_taken`` high) with
-``elem_opener`` high opens the slot and binds the pending start to it at that
-edge:
+at the port while ``port_left`` is not zero. The RE taken at an edge is
+decided in the next cycle, from registers alone, so that no port input reaches
+the wide enables behind the decision. ``fresh_opener`` is high when
+``fresh_first`` is high, no slot is open, ``start_pending`` is high and
+``bus_in_reset`` is low. With ``fresh`` and ``fresh_opener`` high
+(``opening``) the newest RE opens the slot and the pending start is bound to
+it at the next edge:
 
 * ``port_left`` is loaded with ``168*n_rb - 1``,
 * ``start_pending`` falls, and
 * the pending set is copied into the bound set (``bound_*``).
 
-Every RE taken while the slot is open lowers ``port_left`` by one, also one
-with ``elem_first``. The bound set holds the configuration of the slot opened
+Every RE taken while the slot is open lowers ``port_left`` by one at the edge
+after it is taken, also one with ``elem_first``. The bound set holds the configuration of the slot opened
 last until it is activated, so a new start can load the pending set while
 that slot waits, and neither a start nor a bus reset after the binding
 touches the slot. The input buffer holds two REs and a slot has at least 168,
 so a slot is always activated before the next one opens, and one bound set is
 enough.
 
-``elem_opener`` enters the input buffer with its RE, and the flag of the head
-entry is ``head_opener``. The input sequencer is idle or receiving. While
+The newest entry's flag is ``fresh_opener`` while ``fresh`` is high, and the
+entry holds it from the next edge on. The flag of the head entry is
+``head_opener``. The input sequencer is idle or receiving. While
 idle, the head RE is treated as below.
 
 .. list-table::
@@ -162,7 +167,8 @@ idle, the head RE is treated as below.
      - RE dropped, ``event_missed_slot``
 
 At activation the bound set is copied into the next context and into the
-``act_*`` fields of the estimator, ``act_valid`` is high for one cycle and
+``act_*`` fields of the estimator (the pending set itself in the cycle of
+``opening``, while the bound set loads), ``act_valid`` is high for one cycle and
 ``slot_active`` rises. The RE stays in the buffer and is handled in the next
 cycle as RE 0 of symbol 0. While receiving, every RE is counted, and one with
 ``elem_first`` anywhere but at RE 0 of symbol 0 raises
@@ -569,10 +575,11 @@ Choices where the specification is open
   for every element that needs them, because the front end, not the QR unit,
   reads the channel SRAMs.
 * The specification binds a start to its slot when the slot's first RE is
-  taken at the port. Slot control makes that decision at the port from its
-  own count of the slot's REs (``port_left``), and the decision travels
-  through the input buffer with the RE as the opener flag. The configuration
+  taken at the port. Slot control makes that decision in the cycle after the
+  transfer from its own count of the slot's REs (``port_left``), and the
+  decision travels through the input buffer with the RE as the opener flag.
+  The configuration
   waits in the bound set until activation copies it into the context and the
   ``act_*`` fields, so the sequencer and the estimator never read the pending
-  set. A bus reset cancels a start only until its first RE has been taken
-  (``bus_in_reset`` is a term of ``elem_opener``).
+  set. A bus reset cancels a start only until the cycle after its first RE
+  has been taken (``bus_in_reset`` is a term of ``fresh_opener``).
