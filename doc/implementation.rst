@@ -71,17 +71,20 @@ Every lane reads the operand registers of the operand stage (the per-level
 products, ``z1``, ``z2`` and the thresholds) in every cycle, so each of their
 bits fans out across the lane zone. The clone stage counts the loads of each
 operand register on the placed database, where a load is an input pin reached
-through buffers alone, so a buffer tree does not hide a load. The next link of
-the scan chain counts against the limit of the original.
+through buffers alone, so a buffer tree does not hide a load. The scan inputs
+that a register feeds are its scan links and count against its limit too.
 
-A register with more than 24 loads is copied. Its loads are sorted from west
-to east and cut into groups of equal size, and each group is driven by one
-copy, placed at the centre of the group. Every copy shares clock, data, scan
-enable and scan input with its original, so the two hold the same value in
-both modes and the scan chains are unchanged. Buffers left without loads are
-removed. The copies and their drivers are then sized again by
-``repair_timing`` on placed timing, because a one-drive flop now reaches a
-dozen loads without the buffer trees of placement.
+A register with more than 24 loads is copied. Its loads are sorted from west to
+east and cut into groups of equal size, and each group is driven by one copy,
+placed at the centre of the group. Every copy shares clock, data and scan
+enable with its original, so the two hold the same value in the functional
+mode. The copies are stitched into the scan chain right behind their original,
+and the original's next link moves behind its last copy, so every copy is
+shifted and observed like any other flop, and every driver keeps exactly one
+scan link, which counts against its limit. A chain grows by the copies of its
+registers. Buffers left without loads are removed. The copies and their drivers are then sized again by ``repair_timing``
+on placed timing, because a one-drive flop now reaches a dozen loads without
+the buffer trees of placement.
 
 The clone record (``clones.csv``) lists each operand register with its loads
 before cloning, the number of copies and the loads of each copy after. It goes
@@ -451,7 +454,8 @@ its length and balance are unchanged, and is linked again clock leaf by clock
 leaf, in the order in which the leaves first appear along it. Most links then
 join two flip-flops on the same leaf and see no skew in shift mode, which
 leaves hold buffers only at the changes of leaf. The last flip-flop of a chain
-stays last, since placement chose it clear of the synchronizers.
+stays last, since placement chose it clear of the synchronizers. The copies
+of operand registers are linked like every other flip-flop of their chain.
 
 Timing repair
 -------------
@@ -541,8 +545,9 @@ shift constraints are read over the functional ones in the same session
 (the same clocks and port delays, with the shift periods and the scan
 enable held high) and hold is repaired again: in run 34 two input ports
 missed hold at FF by up to 3.0 ps in shift mode alone, which the functional
-repair could not see (``runs/signoff_run34.rst``). Both keep a margin of 3 ps for the nets that are drawn
-again, and the next round sees what the new wires did. Only new and resized
+repair could not see (``runs/signoff_run34.rst``). Both aim 5 ps above zero
+(``ECO_SETUP_MARGIN_PS`` and ``ECO_HOLD_MARGIN_PS``, the release 1.1 targets of
+setup at SS and hold at FF) for the nets that are drawn again, and the next round sees what the new wires did. Only new and resized
 cells are legalised, the others locked. Every net on a new, resized or moved
 cell loses its wires, and so does every kept net whose M1 or M2 wires cross
 a new or moved cell, since those wires lie on the layers of the cells' pins.

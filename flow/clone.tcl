@@ -12,8 +12,7 @@ set limit $::env(OPERAND_LOADS_MAX)
 
 # the loads of a net are the input pins that it reaches through buffers. A
 # buffer counts as wire, so a register cannot meet the limit by repair
-# buffering alone. The next link of the scan chain is no load here and stays
-# with the original.
+# buffering alone. Scan inputs are counted apart, as scan links.
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -31,16 +30,16 @@ proc loads {net} {
 }
 
 proc scan_links {net} {
-    set count 0
+    set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
-            incr count
+            lappend found $iterm
         } elseif {[$iterm isInputSignal] && [is_buffer $inst]} {
-            incr count [scan_links [[$inst findITerm Y] getNet]]
+            lappend found {*}[scan_links [[$inst findITerm Y] getNet]]
         }
     }
-    return $count
+    return $found
 }
 
 proc operand_register {inst} {
@@ -71,10 +70,10 @@ if {![llength $registers]} {
 # cloning
 # the loads of a register over the limit are sorted along the long axis and cut
 # into groups of equal size, each driven by its own copy placed at the group's
-# centre. A copy shares clock, data and scan enable with its original, and its
-# scan input is its data input, so it holds the original's value whenever
-# scan_en is low and loads no link of a chain. Its output net is named apart
-# from the instance, since a SPEF reads a node name:N as a pin of instance name.
+# centre. A copy shares clock, data and scan enable with its original and is
+# stitched into the chain right behind it, so every driver keeps one scan link
+# and every copy is shifted. Its output net is named apart from the instance,
+# since a SPEF reads a node name:N as a pin of instance name.
 set record [open $build/clones.csv w]
 puts $record "register,loads_before,copies,loads_after"
 set cloned 0
@@ -85,11 +84,15 @@ foreach register $registers {
     set found [loads $output]
     set count [llength $found]
 
-    # the scan link counts against the limit on the original alone
-    set link [scan_links $output]
+    # the scan link counts against the limit on every driver
+    set links [scan_links $output]
+    set link [llength $links]
     if {$count + $link <= $limit} {
         puts $record "\"$name\",[expr {$count + $link}],1,[expr {$count + $link}]"
         continue
+    }
+    if {$link == 0} {
+        error "$name ends its chain, so no copy can be stitched behind it"
     }
     set room [expr {$limit - $link}]
     set copies [expr {($count + $room - 1) / $room}]
@@ -97,6 +100,7 @@ foreach register $registers {
         list $iterm [lindex [[$iterm getInst] getLocation] 0]
     }]]
     set after {}
+    set chain $output
     for {set copy 0} {$copy < $copies} {incr copy} {
         set first [expr {$copy * $count / $copies}]
         set last [expr {($copy + 1) * $count / $copies - 1}]
@@ -109,9 +113,10 @@ foreach register $registers {
             foreach pin {CLK D SE} {
                 [$driver findITerm $pin] connect [[$register findITerm $pin] getNet]
             }
-            [$driver findITerm SI] connect [[$register findITerm D] getNet]
+            [$driver findITerm SI] connect $chain
             set net [odb::dbNet_create $block "${name}_clone${copy}_q"]
             [$driver findITerm QN] connect $net
+            set chain $net
             incr added
         }
         set x 0
@@ -125,7 +130,13 @@ foreach register $registers {
         }
         $driver setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $driver setPlacementStatus PLACED
-        lappend after [expr {[llength $group] + ($copy == 0 ? $link : 0)}]
+        lappend after [expr {[llength $group] + ($copy == $copies - 1 ? $link : 1)}]
+    }
+
+    # the original's next links move behind its last copy
+    foreach iterm $links {
+        $iterm disconnect
+        $iterm connect $chain
     }
     puts $record "\"$name\",[expr {$count + $link}],$copies,[join $after /]"
     incr cloned

@@ -414,7 +414,7 @@ foreach {inst net} $sram_clocks {
 proc next_flop {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && ![string match *_clone* [$inst getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
             return $inst
         }
     }

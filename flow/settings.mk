@@ -113,8 +113,11 @@ ROUTE_ITERATIONS = 64
 # ECO
 # the router holds the whole routed block, 14 GB on four threads
 ECO_THREADS = 8
-ECO_SETUP_MARGIN_PS = 3
-ECO_HOLD_MARGIN_PS = 3
+# the repair aims 5 ps above zero, the targets of setup at SS and hold at FF,
+# since the nets that it touches are drawn again after it; at 3 ps, run 35
+# ended at +3.3 ps of setup and +3.2 ps of hold
+ECO_SETUP_MARGIN_PS = 5
+ECO_HOLD_MARGIN_PS = 5
 # slew and capacitance are repaired on the extracted wires with these margins
 # (runs 27 and 28 missed the slew limit on one net whose repair ran only on
 # the global-route estimate)

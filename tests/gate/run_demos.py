@@ -49,6 +49,16 @@ def bus_flop_swapped(design, chains):
     }, [], "", f"{bus[index].name} and {core[other].name} swapped"
 
 
+def copy_scan_from_data(design, chains):
+    # a copy with its scan input on its own data net, as the clone stage once made them
+    copies = sorted(name for name, inst in design.instances.items()
+                    if scan_shift.original_name(name) and gate.REGISTER.match(inst.cell))
+    if not copies:
+        raise gate.NetlistError("the netlist holds no copy of an operand register")
+    copy = design.instances[copies[0]]
+    return {copy.name: {"SI": gate.written(design.net_of(copy, "D"))}}, [], "", f"SI of {copy.name} on its own D net"
+
+
 def irq_without_reset(design, chains):
     # the register behind irq loses its reset logic and holds its own value
     net = "irq"
@@ -69,12 +79,14 @@ def irq_without_reset(design, chains):
     return {inst.name: {"D": "held_irq"}}, ["held_irq"], added, f"D of {inst.name} ({inst.cell}) fed from its own output"
 
 
-# name, edit, check, words that the check must print
+# name, edit, check, words that the check must print, where {0} is the
+# first instance that the edit changed
 CASES = [
     ("scan input cut", cut_scan_input, "scan_shift.py", "chain 3 breaks"),
     ("scan enable of one flop tied low", scan_enable_low, "scan_shift.py", "at scan_out[5]"),
     ("40 flops moved from chain 0 to chain 1", segment_moved, "scan_shift.py", "% apart (at most 10%)"),
     ("bus register swapped into chain 14", bus_flop_swapped, "scan_shift.py", "chain 15 holds registers of clk (1)"),
+    ("copy scanned from its own data", copy_scan_from_data, "scan_shift.py", "copy {0} differs from"),
     ("irq register without reset", irq_without_reset, "reset_x.py", "FAIL irq:"),
 ]
 
@@ -114,7 +126,7 @@ def main():
             runs[name] = error
             continue
         bad = design.write(build / f"{label}.v", pins, wires, added)
-        runs[name] = (note, pool.submit(run, script, bad, build / label))
+        runs[name] = (note, words.format(*pins), pool.submit(run, script, bad, build / label))
     good = {script: pool.submit(run, script, arguments.netlist, build / "good" / Path(script).stem)
             for script in ["scan_shift.py", "reset_x.py"]}
 
@@ -127,13 +139,13 @@ def main():
             failed += 1
         else:
             passed += 1
-    for name, _, script, words in CASES:
+    for name, _, script, _ in CASES:
         print(name)
         if isinstance(runs[name], gate.NetlistError):
             print(f"  the bad netlist cannot be made: {runs[name]}")
             failed += 1
             continue
-        note, future = runs[name]
+        note, words, future = runs[name]
         print(f"  {note}")
         code, text = future.result()
         lines = [line.strip() for line in text.splitlines() if words in line]

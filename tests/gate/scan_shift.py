@@ -15,6 +15,11 @@ COMPARED = 512
 COPY = re.compile(r"^(.*)_clone\d+$")
 
 
+def original_name(name):
+    match = COPY.match(name)
+    return match.group(1) if match else None
+
+
 def reached(design, net):
     """Chain ends that a net reaches through buffers, inverters and assigns, with the inversions on the way."""
     ends = []
@@ -46,6 +51,10 @@ def trace(design, chain, owner):
     inversions = 0
     while True:
         ends = reached(design, net)
+
+        # a copy on its original's link is no end of its own
+        flops_reached = {end[1].name for end in ends if end[0] == "flop"}
+        ends = [end for end in ends if end[0] != "flop" or original_name(end[1].name) not in flops_reached]
 
         if len(ends) != 1:
             where = f"after {flops[-1].name}" if flops else f"at scan_in[{chain}]"
@@ -93,10 +102,9 @@ def structure(design):
     unscanned = [inst.name for inst in registers if "SI" not in design.directions.get(inst.cell, {})]
     if unscanned:
         faults.append(f"{len(unscanned)} registers without a scan input, such as {unscanned[:3]}")
-    # an operand register's copies take their scan input from their data
-    # input, so they follow the original outside every chain. Nets are
-    # compared at their source, since repair may buffer one pin and not the
-    # other.
+    # an operand register's copies share every input with the original, so
+    # they hold its value outside every chain. Nets are compared at their
+    # source, since repair may buffer one pin and not the other.
     def source(net):
         for _ in range(64):
             driver = design.driver.get(net)
@@ -112,17 +120,21 @@ def structure(design):
         return net
 
     for inst in registers:
-        match = COPY.match(inst.name)
-        if not match or inst.name in owner:
+        name = original_name(inst.name)
+        if name is None or inst.name in owner:
             continue
-        original = design.instances.get(match.group(1))
+        original = design.instances.get(name)
         if original is None:
             faults.append(f"copy {inst.name} has no original")
-        elif source(design.net_of(inst, "SI")) != source(design.net_of(inst, "D")):
-            faults.append(f"copy {inst.name} takes its scan input from another net than its data")
-        elif any(source(design.net_of(inst, pin)) != source(design.net_of(original, pin)) for pin in ("D", "SE")) \
-                or gate.clock_root(design, design.net_of(inst, "CLK")) != gate.clock_root(design, design.net_of(original, "CLK")):
-            faults.append(f"copy {inst.name} differs from {original.name} at its clock, data or scan enable")
+            continue
+        differs = [pin for pin in ("SI", "D", "SE")
+                   if source(design.net_of(inst, pin)) != source(design.net_of(original, pin))]
+        if gate.clock_root(design, design.net_of(inst, "CLK")) != gate.clock_root(design, design.net_of(original, "CLK")):
+            differs.append("CLK")
+        if inst.cell.split("x")[0] != original.cell.split("x")[0]:
+            differs.append(f"cell {inst.cell}")
+        if differs:
+            faults.append(f"copy {inst.name} differs from {original.name} at {', '.join(differs)}")
         else:
             owner[inst.name] = f"copy of {original.name}"
     outside = [inst.name for inst in registers if inst.name not in owner and inst.name not in unscanned]
