@@ -682,10 +682,13 @@ Draw after the start binding
 
 Binding the start to its slot at the port changed the front end's RTL, and
 with it the draw. On that RTL the mutant check (``make check-bench``) catches
-30 of 30 mutants over all modules, with one more proved equivalent, and 19 of
-20 in control logic. The one survivor, numbered 109 in this draw, is the
-sequencer mutant that is numbered 108 below, and the argument below holds for
-it unchanged.
+30 of 30 mutants over all modules, with two more proved equivalent, and 20 of
+20 in control logic. The sequencer mutant described below is not in this
+draw. The second equivalent mutant holds ``count == 2'd2`` at 1 in the
+opener flag that the input buffer keeps for its head entry. It differs only
+when the head is consumed with one entry left, and the entry that then
+becomes the head is the RE taken at that edge, whose flag is taken from
+``fresh_opener`` in the next cycle, not from the kept one.
 
 Lane restart while idle
 ~~~~~~~~~~~~~~~~~~~~~~~
