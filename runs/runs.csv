@@ -40,3 +40,6 @@ run,record,RTL,LANES,cells,stage reached,global placement,WNS ps,TNS ns,hold,ove
 34,signoff_run34,de488f3 (make signoff with --record of 1eb159f from a clean checkout with an empty build folder to the third ECO round; then taken to de488f3 and run again from its routed database),4,83172,sign-off (SIGNOFF PASS),timing-driven,3.3,,3.2,,0,43112,
 35,signoff_run35,9374f32 (make signoff with --record from a clean checkout with an empty build folder; release 1.1),4,83172,sign-off (SIGNOFF PASS),timing-driven,3.3,,3.2,,0,43112,56.56
 36,signoff_run35,9374f32 (make signoff from a clean checkout with an empty build folder; byte-equal to run 35; its sign-off failed only on record against release 1.0.1's record in the commit and passed when run again with --record in the same folder),4,83172,sign-off (SIGNOFF PASS with --record),timing-driven,3.3,,3.2,,0,43112,56.56
+37,signoff_run39,037a0b3 (placement alone in a working build folder; the start bound at the transfer edge),4,84494,placement,timing-driven,-5.1,-0.041,,,,43112,55
+38,signoff_run39,release 1.1 RTL with the clone and tree stages of 4fd4b34 (synthesis to the tree stage in a working build folder; copies on their original's scan input first and then stitched behind it),4,83172,clock tree,timing-driven,,,,,,43112,56
+39,signoff_run39,4fd4b34 (make signoff with --record from a clean checkout with an empty build folder; release 1.2),4,83689,sign-off (SIGNOFF PASS),timing-driven,5.5,,5.3,,0,43112,56.64
