@@ -416,8 +416,9 @@ built. The trials of run 32 (``runs/tree_trials_run32.rst``) found where
 release 1.0.1's tree spent its time and power, and release 1.1 keeps the
 west-fed spine with four changes, all in the tree stage
 (``flow/cts.tcl``). Release 1.1 is run 35's database, built from 9374f32
-and built again byte for byte in run 36 (``runs/release_1_1.rst``). The
-four changes:
+and built again byte for byte in run 36 (``runs/release_1_1.rst``).
+Release 1.2 (run 39) keeps the structure on its new layout. The four
+changes:
 
 - The spine buffers stand 100 um apart (``CLOCK_SPINE_PITCH``), at x = 101,
   201 and 301 um, in the free columns between the macros, where a pitch of

@@ -4,7 +4,7 @@ Integration
 Gimhaero-MLD is delivered as a hardened flat block of 413.694 x 106.92 um
 for the modem top, one instance for each sidelink component carrier. This
 chapter gives what the top must provide and what it receives. Every figure is
-from the routed layout of run 35 (release 1.1), and the run record of the hand-off views
+from the routed layout of run 39 (release 1.2), and the run record of the hand-off views
 shows how each was obtained. Figures that rest on the SRAMs' typical timing
 view, derated by 10% each way at both corners, or on their power figure of
 3 mW are marked as estimates.
@@ -26,12 +26,12 @@ paths within one clock: 48 ps for setup and 28 ps for hold, against 28 ps and
 
 The block's constraints drive every input, the clock ports included, with a
 ``BUFx2_ASAP7_75t_R``. The ``clk`` pin drives one ``BUFx12f`` beside it and
-takes 2.53 fF at SS (2.99 fF at FF), so the drive moves the ``clk`` tree by
-14.5 ps at SS. The ``aclk`` pin takes 0.72 fF at SS. The insertion delays
+takes 2.50 fF at SS (2.96 fF at FF), so the drive moves the ``clk`` tree by
+14.3 ps at SS. The ``aclk`` pin takes 0.83 fF at SS. The insertion delays
 below are the mean arrivals at the registers of each tree, with the
 constraints' drive and from an ideal edge at the port.
 
-.. list-table:: Mean register arrival in ps (run 35)
+.. list-table:: Mean register arrival in ps (run 39)
    :header-rows: 1
 
    * - clock
@@ -40,37 +40,36 @@ constraints' drive and from an ideal edge at the port.
      - FF
    * - ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - 424.8
-     - 262.7
+     - 412.9
+     - 255.7
    * - ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - 428.8
-     - 249.9
+     - 410.9
+     - 239.2
    * - ``clk``
      - ideal edge
-     - 410.3
-     - 256.0
+     - 398.6
+     - 249.0
    * - ``aclk``
      - ideal edge
-     - 423.3
-     - 247.3
+     - 404.8
+     - 236.4
 
-Release 1.1 rebuilt the clock trees from the same RTL, outline, macros and
-pins: with the drive, ``clk`` reaches its registers 88.0 ps earlier at SS and
-54.9 ps earlier at FF than in release 1.0.1 (512.8 and 317.6 ps, run 29),
-and ``aclk`` 103.9 and 59.9 ps earlier (532.7 and 309.8 ps). A top balanced
-to release 1.0.1's arrivals must be balanced again.
+Release 1.2 keeps the clock structure of release 1.1 on a new layout: with
+the drive, ``clk`` reaches its registers 11.9 ps earlier at SS and 7.0 ps
+earlier at FF than in release 1.1 (424.8 and 262.7 ps, run 35), and ``aclk``
+17.9 and 10.7 ps earlier (428.8 and 249.9 ps). A top balanced to an earlier
+release's arrivals must be balanced again.
 
 The paths between the two clocks are closed for the constraints' drive and
-for an ideal edge at both ports. The hold slack from ``clk`` to ``aclk`` is
-the smallest at FF: +10.0 ps with an ideal edge, against +13.1 ps with the
-drive (+58.5 and +64.8 ps at SS). A stronger driver than the constraints'
-``BUFx2_ASAP7_75t_R`` moves the ``clk`` registers earlier against the
-``aclk`` registers, so a top that drives the clock ports harder than an
-ideal edge allows, or from far away, must time the crossings again flat with
-its own drive.
+for an ideal edge at both ports. The hold slack from ``aclk`` to ``clk`` is
+the smallest at FF: +12.6 ps with the drive, against +17.6 ps with an ideal
+edge (+77.7 and +88.7 ps at SS). A driver other than the constraints'
+``BUFx2_ASAP7_75t_R`` moves the ``clk`` and ``aclk`` registers against each
+other, so a top that drives the clock ports otherwise, or from far away,
+must time the crossings again flat with its own drive.
 
-.. list-table:: Worst register paths between the clocks in ps (run 35)
+.. list-table:: Worst register paths between the clocks in ps (run 39)
    :header-rows: 1
 
    * - paths
@@ -81,28 +80,28 @@ its own drive.
      - hold FF
    * - ``clk`` to ``aclk``
      - ``BUFx2_ASAP7_75t_R``
-     - +64.4
-     - +64.8
-     - +364.9
-     - +13.1
+     - +136.3
+     - +76.4
+     - +463.3
+     - +26.6
    * - ``aclk`` to ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - +170.7
-     - +81.7
-     - +476.2
-     - +25.2
+     - +102.4
+     - +77.7
+     - +450.6
+     - +12.6
    * - ``clk`` to ``aclk``
      - ideal edge
-     - +76.1
-     - +58.5
-     - +370.2
-     - +10.0
+     - +147.3
+     - +70.9
+     - +468.3
+     - +23.8
    * - ``aclk`` to ``clk``
      - ideal edge
-     - +164.4
-     - +93.4
-     - +473.1
-     - +30.4
+     - +97.0
+     - +88.7
+     - +447.8
+     - +17.6
 
 Resets
 ------
@@ -195,12 +194,12 @@ The block's own port slack at the worst port of each interface, with the
 SPEF and one corner a session, is given below with the slack that the top
 reads from the Liberty views for the same budgets, its registers clocked at
 the block's mean register arrival. At SS the views read the inputs up to
-81 ps better for setup, the outputs up to 15 ps worse for setup, and every
-port up to 236 ps better for hold, mainly because the block counts each
+75 ps better for setup, the outputs up to 13 ps worse for setup, and every
+port up to 243 ps better for hold, mainly because the block counts each
 budget from the derated arrival of the register nearest the mean rather than
 from the mean itself. The block's figures are the ones to meet.
 
-.. list-table:: Worst port slack in ps, setup / hold (run 35)
+.. list-table:: Worst port slack in ps, setup / hold (run 39)
    :header-rows: 1
 
    * - interface
@@ -209,35 +208,35 @@ from the mean itself. The block's figures are the ones to meet.
      - block FF
      - views FF
    * - element inputs
-     - 63.4 / 24.4
-     - 137.2 / 76.2
-     - 237.5 / 15.0
-     - 278.5 / 46.8
+     - 52.6 / 35.0
+     - 122.3 / 88.9
+     - 257.4 / 15.3
+     - 291.4 / 46.8
    * - ``elem_ready``
-     - 171.5 / 239.4
-     - 167.5 / 290.8
-     - 317.5 / 124.0
-     - 316.4 / 162.7
+     - 151.6 / 222.6
+     - 157.8 / 321.6
+     - 301.8 / 104.6
+     - 305.2 / 173.3
    * - ``llr_ready``
-     - 13.1 / 48.7
-     - 88.9 / 102.5
-     - 165.0 / 22.5
-     - 207.3 / 56.5
+     - 21.3 / 54.1
+     - 94.6 / 106.6
+     - 176.1 / 18.5
+     - 217.8 / 52.5
    * - LLR outputs
-     - 143.3 / 83.9
-     - 137.0 / 110.8
-     - 271.8 / 39.3
-     - 270.7 / 53.4
+     - 139.6 / 84.2
+     - 135.2 / 113.5
+     - 285.4 / 41.2
+     - 283.7 / 55.1
    * - register inputs
-     - 496.0 / 49.3
-     - 572.7 / 100.7
-     - 775.3 / 15.3
-     - 818.0 / 44.5
+     - 482.9 / 47.6
+     - 557.9 / 96.9
+     - 783.7 / 15.4
+     - 824.6 / 42.8
    * - register outputs and ``irq``
-     - 705.5 / 97.8
-     - 710.6 / 124.2
-     - 905.7 / 46.6
-     - 907.9 / 60.0
+     - 717.9 / 99.1
+     - 720.5 / 126.2
+     - 875.1 / 46.6
+     - 878.9 / 60.1
 
 Power
 -----
@@ -260,7 +259,7 @@ array of about 50 um pitch, with the two rails one strap apart.
      - 30.68 + 43.2 k, k = 0 to 8
      - 26.50 and 79.40
 
-.. list-table:: Static drop from the feed points at TT (run 35, estimates)
+.. list-table:: Static drop from the feed points at TT (run 39, estimates)
    :header-rows: 1
 
    * - rail
@@ -268,17 +267,17 @@ array of about 50 um pitch, with the two rails one strap apart.
      - at
      - left of the 3% for the top
    * - ``VDD``
-     - 2.41% (16.9 mV)
-     - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 68.85)
-     - 0.59% (4.1 mV)
+     - 2.11% (14.8 mV)
+     - ``clkbuf_4_14__f_clock_tap0_out`` (153.41, 64.53)
+     - 0.89% (6.2 mV)
    * - ``VSS``
-     - 1.71% (12.0 mV)
-     - ``clkbuf_3_7_0_clock_tap0_out`` (153.41, 69.12)
-     - 1.29% (9.0 mV)
+     - 1.42% (10.0 mV)
+     - ``clkbuf_1_0_0_clock_tap0_out`` (54.38, 50.76)
+     - 1.58% (11.0 mV)
 
 The drop of the top's grid and bumps up to the feed points is not included.
 Sign-off gives the block 78.5 mW at TT on the bench's sustained workload (run
-``test=workload``). Of this, 30.6 mW is the standard cells (7.6 mW of them
+``test=workload``). Of this, 30.6 mW is the standard cells (7.5 mW of them
 in the clock trees) and 47.9 mW the
 eight SRAMs, which are counted twice: 23.9 mW from the platform's fakeram
 Liberty at the bench's activity and 24.0 mW from the 3 mW each of the sign-off
@@ -295,7 +294,7 @@ The block has 16 scan chains, shifted at 100 MHz with both clocks in phase
 (``shift`` mode, 10 ns). ``SDFHx1`` has only ``QN``, so every link of a chain
 inverts.
 
-.. list-table:: Scan chains (run 35)
+.. list-table:: Scan chains (run 39)
    :header-rows: 1
 
    * - chains
@@ -304,8 +303,8 @@ inverts.
      - registers
    * - 0 to 14
      - ``clk``
-     - 720 or 721
-     - the core, in 15 horizontal bands
+     - 728 to 771
+     - the core, in 15 horizontal bands, with the operand register copies behind their originals
    * - 15
      - ``aclk``
      - 239
@@ -314,7 +313,7 @@ inverts.
 ``scan_en`` selects the scan input of every scan flop and opens every clock
 gate. Each mode holds it by case analysis (0 in ``func``, 1 in ``shift``), so
 no transition of ``scan_en`` is timed, and the top must change it only while
-both clocks are stopped. Its pin takes 13.3 fF at SS.
+both clocks are stopped. Its pin takes 7.4 fF at SS.
 
 Hand-off views
 --------------
@@ -347,9 +346,9 @@ Hand-off views
      - mean register arrival of each clock and the worst paths between the clocks, with an ideal edge and with the constraints' drive at the clock ports
 
 The Liberty models take the clock tree as a path from the clock pin, with a
-minimum and maximum of 379.7 and 452.2 ps for a rising edge of ``clk`` at
-SS (223.3 and 291.3 ps at FF), from an ideal edge (464.7 and 538.3 ps at SS
-in release 1.0.1). With ideal clocks OpenSTA takes these
+minimum and maximum of 366.1 and 436.4 ps for a rising edge of ``clk`` at
+SS (222.3 and 281.8 ps at FF), from an ideal edge (379.7 and 452.2 ps at SS
+in release 1.1). With ideal clocks OpenSTA takes these
 paths off the model's arcs. Setup and hold constraints are scalars taken at
 an ideal input edge.
 
@@ -360,7 +359,7 @@ What was run
    :header-rows: 1
 
    * - figures
-     - source (run 35)
+     - source (run 39)
    * - insertion delays, crossing slack
      - ``make handoff`` (``flow/views.tcl``), with the SPEF, one corner a session
    * - the block's port slack
@@ -376,7 +375,7 @@ What was run
 
 In run 15 no worst path behind a timing figure of this chapter started or
 ended at an SRAM, so none rested on the SRAMs' derated typical view. The
-endpoints of the worst paths of runs 18, 21, 22, 29 and 35 were not read again. Not run:
+endpoints of the worst paths of runs 18, 21, 22, 29, 35 and 39 were not read again. Not run:
 timing of a top with both netlists and the SPEF (flat), routing of a top with
 the LEF, extraction with separate SS and FF rules, a timing model of
 ``shift``, dynamic IR drop, and power at SS and FF. The LEF carries no

@@ -8,28 +8,31 @@ slices the other layer exactly, so the max-log LLRs of both layers of 64-QAM or
 256-QAM are exact. The block is a flat ASAP7 design with eight SRAM macros,
 built for 1.0625 GHz at the SS corner.
 
-The current release is 1.1. Its database is run 35's, made by one `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of 9374f32 with an
+The current release is 1.2. Its database is run 39's, made by one `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of 4fd4b34 with an
 empty build folder and an empty HOME: the sign-off command passes it
-(SIGNOFF PASS, 28 checks) and every one of the project's own checks
-passes on it, so the block is signed off. Run 36, a second build of 9374f32
-from its own empty build folder, wrote the same databases byte for byte
-and gave SIGNOFF PASS with the same figures and every own check
-(`runs/signoff_run35.rst`). The release verdict (`signoff run
---release`, SIGNOFF PASS, 29 checks with the record) was taken at 9aeef5f, which differs from 9374f32
-in records and documents only (`runs/release_1_1.rst`). Release 1.1 keeps
-the RTL, outline, macros and pins of release 1.0.1 and rebuilds the clock
-structure: a spine of three buffers at a 100 um pitch in the free columns
-between the macros, a rib buffer beside each, `ICGx4` clock gates and
-chains of `BUFx2` that drive one pin each (`doc/implementation.rst`,
-section Clock structure of release 1.1). The clock trees take 7.6 mW
-instead of 10.2 mW, and `clk` reaches its registers 88 ps earlier at SS.
+(SIGNOFF PASS, 28 checks) and every one of the project's own checks passes
+on it, so the block is signed off (`runs/signoff_run39.rst`). Release 1.2
+keeps the outline, macros, pins and clock structure of release 1.1 and
+repairs two faults in one new layout. The front end binds a start to its
+slot in the cycle after the slot's first RE is taken at the element port,
+so a bus reset while that RE waits for its context or the estimator no
+longer drops the slot, and `STATUS.START_PENDING` falls one cycle after that
+RE is taken (interface chapter, sections Element port and Start command). The copies
+of the operand registers are stitched into the scan chains behind their
+originals, so every copy is shifted (implementation chapter, section
+Operand cloning). The ECO now aims 5 ps above zero for setup and hold. The
+release verdict (`signoff run --release`, SIGNOFF PASS, 29 checks with the
+record) was taken at 949b4e8, which differs from 4fd4b34 in records and
+documents only (`runs/release_1_2.rst`). No ECO script or metal change
+outside the flow belongs to any release.
 
 | release | built from | release verdict at | builds | record |
 |---|---|---|---|---|
 | 1.0 | 57becc0 | 09847dd | run 22; a clean rebuild did not repeat it | `runs/release_1_0.rst` |
 | 1.0.1 | 2a325a9 | df3db67 | runs 29 and 30, byte-equal databases | `runs/release_1_0_1.rst` |
 | 1.1 | 9374f32 | 9aeef5f | runs 35 and 36, byte-equal databases | `runs/release_1_1.rst` |
+| 1.2 | 4fd4b34 | 949b4e8 | run 39 | `runs/release_1_2.rst` |
 
 A release is rebuilt with `git checkout COMMIT` and `make signoff
 SIGNOFF_FLAGS=--record` in an empty build folder, at the thread counts that
@@ -38,30 +41,33 @@ the figures with the `runs/signoff.csv` that the commit holds, which is the
 record of the release before it: run 36 failed so on power alone (78.48
 against 81.07 mW), and passed with `--record`.
 
-![routed layout](runs/route_run35.png)
+![routed layout](runs/route_run39.png)
 
-The picture is the routed four-lane block of run 35 (macros, standard cells
-and signal wires, without the power grid); `runs/clock_tree_run35.png`
+The picture is the routed four-lane block of run 39 (macros, standard cells
+and signal wires, without the power grid); `runs/clock_tree_run39.png`
 shows its clock structure.
 
-| figure | release 1.0.1 (run 29) | release 1.1 (run 35) | target of release 1.1 |
+| figure | release 1.1 (run 35) | release 1.2 (run 39) | target of release 1.1 |
 |---|---|---|---|
-| clock trees, TT, workload | 10.20 mW | 7.64 mW | at most 8.0 mW: met |
-| block power as sign-off counts it | 81.07 mW | 78.48 mW | at most 79.0 mW (a goal of the sign-off configuration): met |
-| clk mean register arrival at SS, ideal edge, extracted | 498.5 ps | 410.3 ps | at most 400 ps: missed, listed in `signoff/pending` |
-| clock delay buffers after the ECO, both clocks | 1,002 | 878 | at most 150: missed, listed |
-| clk register skew at SS before the ECO, extracted | 115.6 ps | 66.3 ps | at most 80 ps: met |
-| clk register skew at SS and FF, final | 59.1, 58.3 ps | 59.4, 63.8 ps | at most 50 ps: missed, listed |
-| setup slack at SS | +3.3 ps | +3.3 ps | at least +5 ps: missed, listed |
-| hold slack at SS and FF | +6.2, +1.3 ps | +11.6, +3.2 ps | at least +10 and +5 ps: met at SS, missed at FF, listed |
-| hold buffers (SRAM inputs, scan links at leaf changes, port paths, other with scan links within a leaf) | 5,471 (2,127, 1,160, 331, 1,853) | 5,050 (2,047, 924, 256, 1,823) | counted |
-| static IR drop, VDD and VSS | 2.72%, 1.87% | 2.41%, 1.71% | at most 3% (limit) |
-| clock-pin slew at TT | 39.1 ps | 35.1 ps | at most 60 ps (limit) |
+| clock trees, TT, workload | 7.64 mW | 7.51 mW | at most 8.0 mW: met |
+| block power as sign-off counts it | 78.48 mW | 78.53 mW | at most 79.0 mW (a goal of the sign-off configuration): met |
+| clk mean register arrival at SS, ideal edge, extracted | 410.3 ps | 398.6 ps | at most 400 ps: met |
+| clock delay buffers after the ECO, both clocks | 878 | 616 | at most 150: missed, listed in `signoff/pending` |
+| clk register skew at SS before the ECO, extracted | 66.3 ps | 70.2 ps | at most 80 ps: met |
+| clk register skew at SS and FF, final | 59.4, 63.8 ps | 58.2, 55.0 ps | at most 50 ps: missed, listed |
+| setup slack at SS | +3.3 ps | +5.5 ps | at least +5 ps: met |
+| hold slack at SS and FF | +11.6, +3.2 ps | +22.1, +5.3 ps | at least +10 and +5 ps: met |
+| hold buffers (SRAM inputs, scan links at leaf changes, port paths, other with scan links within a leaf) | 5,050 (2,047, 924, 256, 1,823) | 4,631 (1,953, 768, 263, 1,647) | counted |
+| static IR drop, VDD and VSS | 2.41%, 1.71% | 2.11%, 1.42% | at most 3% (limit) |
+| clock-pin slew at TT | 35.1 ps | 39.6 ps | at most 60 ps (limit) |
 
-Three clock structures were tried for the missed targets: a centre-fed
-trunk (run 31, `runs/tree_trial_run31.rst`), ten tree-stage trials judged at
-global route (run 32, `runs/tree_trials_run32.rst`) and the structure as
-built (run 34, `runs/signoff_run34.rst`). Each missed target is listed in
+Power is 0.05 mW above release 1.1's, and the routed skew before the ECO
+3.9 ps higher; the front end holds 129 more flops, and the lane zone mapped
+to 167 more cells with its RTL unchanged. Three clock structures were tried
+for the missed targets: a centre-fed trunk (run 31,
+`runs/tree_trial_run31.rst`), ten tree-stage trials judged at global route
+(run 32, `runs/tree_trials_run32.rst`) and the structure as built (run 34,
+`runs/signoff_run34.rst`). Each missed target is listed in
 `signoff/pending` with its best figure and cause, which holds no sign-off
 item.
 
@@ -77,55 +83,55 @@ stage that stops on any such pin (`runs/release_1_0_1.rst`).
 
 ## Targets and results
 
-Every figure below is from run 35 (`runs/signoff_run35.rst`), `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 9374f32 with an empty build
-folder, run once without a stop, unless the row says otherwise; run 36 gave
-the same figures. `runs/signoff.csv` is the record that this run's `signoff
-run --record` wrote. The commits after 9374f32 change records and documents
-only, nothing that the build reads.
+Every figure below is from run 39 (`runs/signoff_run39.rst`), `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 4fd4b34 with an empty build
+folder, run once without a stop, unless the row says otherwise.
+`runs/signoff.csv` is the record that this run's `signoff run --record`
+wrote. The commits after 4fd4b34 change records and documents only, nothing
+that the build reads.
 
-| target | specification | measured in run 35 | check |
+| target | specification | measured in run 39 | check |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults and record not applicable) | sign-off |
-| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +3.3 ps at SS, +116.2 ps at TT, +165.0 ps at FF | sign-off `slack` |
-| hold at SS and FF | hold slack of 0 or more | +11.6 ps at SS, +3.2 ps at FF | sign-off `slack` |
-| scan shift at 100 MHz | setup and hold of 0 or more | +4,683.6 ps of setup at SS, +3.2 ps of hold at FF | sign-off `slack` |
-| clock skew | at most 80 ps | clk registers 59.4 ps at SS, 63.8 ps at FF; aclk 4.2 ps at SS (sign-off's own skew figure: 59.4 ps) | `make check-layout` |
-| port register skew | within 47.1 ps of the mean port arrival | 20.8 ps (clk), 1.5 ps (aclk) at SS | sign-off `clocks` |
-| clock-pin slew at TT | at most 60 ps | 35.1 ps, 0 of 11,106 pins over | sign-off `clocks` |
-| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 291.5 ps at SS and 260.7 ps at FF | sign-off `electrical` |
-| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.41% (16.9 mV) on VDD, 1.71% on VSS | sign-off `ir` |
-| DRC, LVS | no error class beyond a stock block's | 0 beyond the stock classes (67,428 markers in the stock rules), and pass | sign-off `drc`, `lvs` |
-| RTL against the final netlist | equivalent | pass: 11,280 of 11,393 register next states and all 1,364 SRAM inputs proved; the other 113 rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
-| operand fanout after cloning | at most 24 loads | 24 at most (840 registers, 64 clones) | `make check-layout` |
-| scan shift through every chain | no wrong or unknown bit | 16 chains of 720 or 721 and 239 flops, 0 wrong or unknown bits | `make scan-shift` |
+| core clock at SS, 5% OCV, 28 ps uncertainty | setup slack of 0 or more at 941 ps | +5.5 ps at SS, +126.3 ps at TT, +176.1 ps at FF | sign-off `slack` |
+| hold at SS and FF | hold slack of 0 or more | +22.1 ps at SS, +5.3 ps at FF | sign-off `slack` |
+| scan shift at 100 MHz | setup and hold of 0 or more | +4,676.2 ps of setup at SS, +5.3 ps of hold at FF | sign-off `slack` |
+| clock skew | at most 80 ps | clk registers 58.2 ps at SS, 55.0 ps at FF; aclk 7.0 ps at FF (sign-off's own skew figure: 55.0 ps) | `make check-layout` |
+| port register skew | within 47.1 ps of the mean port arrival | 17.0 ps (clk), 3.4 ps (aclk) at SS | sign-off `clocks` |
+| clock-pin slew at TT | at most 60 ps | 39.6 ps, 0 of 11,240 pins over | sign-off `clocks` |
+| slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over, at most 299.0 ps at SS and 279.8 ps at FF | sign-off `electrical` |
+| static IR drop | at most 3% per rail, 3 mW an SRAM | 2.11% (14.8 mV) on VDD, 1.42% on VSS | sign-off `ir` |
+| DRC, LVS | no error class beyond a stock block's | none beyond the stock classes, and pass | sign-off `drc`, `lvs` |
+| RTL against the final netlist | equivalent | pass: 11,414 of 11,530 register next states and all 1,364 SRAM inputs proved; the other 116 rest on 64 random runs of 20,000 cycles instead of a proof; `scan_en` held at 0 | sign-off `rtl` |
+| operand fanout after cloning | at most 24 loads | 24 at most (840 registers, 69 copies) | `make check-layout` |
+| scan shift through every chain | no wrong or unknown bit | 16 chains, core chains of 728 to 771 flops (5.9% apart) and 239 flops, 0 wrong or unknown bits | `make scan-shift` |
 | four-state reset | no control output unknown after reset | none unknown from cycle 6 on the final and the synthesized netlist | `make reset-x` |
 | 256-QAM element rate | at most 183 cycles an element | 128 cycles | bench `test=workload` |
 | lane latency | at most 10 cycles, equal to the model | 9 cycles, equal | lane unit test |
-| lane slack by stage | reported for the hand-off | every stage positive, stage 4 lowest at +3.3 ps at SS | `make handoff` |
-| size | 82,000 cells, corrected from a first estimate of about 49,000 | 83,172 cells after synthesis | sign-off `size` |
+| lane slack by stage | reported for the hand-off | every stage positive, stage 4 lowest at +5.5 ps at SS | `make handoff` |
+| size | 82,000 cells, corrected from a first estimate of about 49,000 | 83,689 cells after synthesis | sign-off `size` |
 | die area | at most 44,233 um2, never grows | 44,232 um2 (413.69 x 106.92 um), fixed since RTL freeze | sign-off `goals` |
-| SLVT share | at most 32% of cells | 13.3% routed | `make check-layout` |
-| starting utilisation | 54% | 54.69% at the floorplan, within the own check's 1 point; 56.56% routed | `make check-layout` |
-| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router markers, 552,240 um of wire | sign-off `routing` |
-| power at the workload, TT | reported | 78.5 mW, of which 47.9 mW the SRAMs, counted twice (about 55 mW with each SRAM once at 3 mW), clock trees 7.6 mW | sign-off `power` |
+| SLVT share | at most 32% of cells | 14.9% routed | `make check-layout` |
+| starting utilisation | 54% | 54.92% at the floorplan, within the own check's 1 point; 56.64% routed | `make check-layout` |
+| routing | signals at or below M7, no DRC marker | M2 to M7, 0 router violations, 557,852 um of wire | sign-off `routing` |
+| power at the workload, TT | reported | 78.5 mW, of which 47.9 mW the SRAMs, counted twice (about 55 mW with each SRAM once at 3 mW), clock trees 7.5 mW | sign-off `power` |
 | testbench | every LLR and beat cycle equal to the model | 16 of 16 items pass | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% of both | sign-off `coverage` |
-| mutants | 85% in all, 70% in control logic | 30 of 30, 18 of 20 | sign-off `mutants` |
+| mutants | 85% in all, 70% in control logic | 30 of 30, 20 of 20 | sign-off `mutants` |
 
-In run 35 the ECO's first round read -21.1 ps of setup at SS (10
-endpoints), -3.2 ps of hold at FF, a clk register skew of 66.3 ps and no pin
-over a limit on its extracted database. It removed 2 leaf delay buffers and
-added 13 to bring the clock leaves together, inserted 3 buffers on 4 nets
-for slew and 15 hold buffers, and resized cells; its second round read
--6.9 ps of setup at one endpoint and repaired it, and its third read no
-miss: +3.3 ps of setup, +3.2 ps of hold at FF, skew 59.4 ps
-(`runs/signoff_run34.rst`, whose databases equal run 35's).
+In run 39 the ECO's first round read -24.5 ps of setup at SS (40
+endpoints), -7.9 ps of hold at FF, a clk register skew of 70.2 ps and no pin
+over a limit on its extracted database. It removed 4 leaf delay buffers to
+bring the clock leaves together, inserted 1 buffer on 4 nets for slew and 21
+hold buffers, and resized cells; its second round read no miss: +5.5 ps of
+setup, +5.3 ps of hold at FF, skew 58.2 ps.
 
 ## RTL freeze
 
-The RTL is frozen at commit 75b677b. One change has followed, at 471103a,
-after run 18: the DMRS generator registers n_id alone and appends the
+The RTL is frozen at commit 75b677b. Two changes have followed. Release 1.2
+binds a start to its slot in the cycle after the slot's first RE is taken
+(037a0b3 and 5da4937), which the interface chapter specifies. Earlier, at
+471103a, after run 18: the DMRS generator registers n_id alone and appends the
 constant 1 of its odd identity where the product is formed, so that
 synthesis can turn constant register bits into constants and the `rtl` check
 still pairs every register (`doc/implementation.rst`, section Synthesis). At freeze the synthesized standard cells
@@ -145,9 +151,9 @@ bit-exact and cycle-exact model, the full RTL at `LANES = 4`, the top-level
 testbench with twelve runs against the model at full line and branch
 coverage, the unit testbenches, the constraints for both modes, the flow from
 synthesis to GDS with the ECO, the hand-off views and their check as the top
-would read them (`runs/handoff_run35.rst`), the project's own checks, and
-releases 1.0, 1.0.1 and 1.1 (`runs/release_1_0.rst`,
-`runs/release_1_0_1.rst`, `runs/release_1_1.rst`).
+would read them (`runs/handoff_run39.rst`), the project's own checks, and
+releases 1.0, 1.0.1, 1.1 and 1.2 (`runs/release_1_0.rst`,
+`runs/release_1_0_1.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`).
 The planned size is 82,000 cells, corrected from a first estimate of about
 49,000 after synthesis at four lanes. Three lanes would give 76,969 cells but
 hold `elem_ready` low for 1.53 symbols in every slot after the first at the
@@ -156,18 +162,21 @@ carrier's rate with DMRS in symbols 3 and 10 (`runs/synthesis_lanes.rst`).
 Open:
 
 - Release 1.1's own targets that three clock structures missed (runs 31,
-  32 and 34) are listed in `signoff/pending` with their best figures and
-  causes: the mean clk register arrival (410.3 ps at SS against 400), the
-  clock delay buffers after the ECO (878 against 150), the final clk skew
-  (59.4 ps at SS and 63.8 ps at FF against 50), setup at SS (+3.3 ps against
-  +5) and hold at FF (+3.2 ps against +5). The derived H-tree and the gate
-  copies at the leaf clusters (implementation chapter, section Clock
+  32 and 34) and that release 1.2 still misses are listed in
+  `signoff/pending` with their best figures and causes: the clock delay
+  buffers after the ECO (616 in run 39 against 150) and the final clk skew
+  (58.2 ps at SS and 55.0 ps at FF against 50). The derived H-tree and the
+  gate copies at the leaf clusters (implementation chapter, section Clock
   structure of release 1.1) were not built; the tree as built keeps the
   west-fed spine with ribs (same section, As built). `aclk` is matched to
-  `clk` at SS only: in run 35's views it reaches its registers 13.0 ps after
-  `clk` at SS and 8.7 ps before it at FF. The SRAM clock pins keep release
-  1.0.1's join, which was not chosen for the read paths. A larger margin
-  in the ECO for setup and hold was not tried.
+  `clk` at SS only: in run 39's views it reaches its registers 6.2 ps after
+  `clk` at SS and 12.6 ps before it at FF. The SRAM clock pins keep release
+  1.0.1's join, which was not chosen for the read paths.
+- Release 1.2 was built once (run 39); a second build of 4fd4b34 was not
+  made, so its repeatability rests on the flow's earlier pairs of builds.
+- Power in run 39 is 0.05 mW above release 1.1's (78.53 against 78.48 mW).
+  The lane zone, whose RTL did not change, mapped to 167 more cells: the
+  mapping of one unit follows the elaboration order of the whole design.
 - The `ICGx4` gate's model for the gate-level checks
   (`tests/gate/models`) repeats the model of the `ICGx1` gate in the locked
   testbench, which cannot serve both.
@@ -180,8 +189,7 @@ Open:
 - The finish stage's log read -3.9 ps of hold over both corners in run 29
   where the ECO and sign-off read +1.3 ps: it reads the constraints before
   the extracted parasitics, so its port references differ from sign-off's.
-  In run 35 it reads +3.2 ps of setup and of hold, against sign-off's +3.3
-  and +3.2 ps. Its reports are the flow's own; run 29's line was not traced
+  Its reports are the flow's own; run 29's line was not traced
   to a path.
 - The placement stage still runs `optimize_mirroring`. Runs 20 to 28 wrote
   the same placed database, but the command orders nets of equal length by
@@ -190,9 +198,6 @@ Open:
   slack there is -15.2 ps instead of run 22's +5.6 ps, and global routing
   draws 2.1% more wire; the ECO repairs what remains. A mirroring step that
   does not depend on memory addresses would win this back.
-- The hold slack at FF is +3.2 ps in run 35 (+1.3 ps in run 29, +1.7 ps in
-  run 22). The ECO repairs hold with a margin of 3 ps before the changed
-  nets are drawn again.
 - The ECO's clock leaf balance works on leaves and leaf delay buffers; the
   tree stage itself still balances on an estimate, which routing kept within
   -12.9 to +25.1 ps by branch in run 34 (`runs/signoff_run34.rst`).
