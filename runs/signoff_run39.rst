@@ -50,6 +50,9 @@ the clone stage changed in two ways:
   passed on both netlists. ``tests/gate/run_demos.py`` on the clone
   netlist passed 8 of 8, among them a copy with its ``SI`` on its own ``D``
   net, which the scan-shift check fails as it should.
+- On the netlist of the release 1.1 clone stage on the same placement,
+  whose copies take their ``SI`` from their own ``D``, the scan-shift check
+  fails with 64 lines of the form ``FAIL copy ... differs from ... at SI``.
 
 Run 39: make signoff of 4fd4b34
 -------------------------------
@@ -179,7 +182,9 @@ more cells, although its RTL did not change (the synthesis of one unit
 follows the elaboration order of the whole design). The setup and hold
 targets are met because the ECO now aims 5 ps above zero. The routed skew
 before the ECO is 3.9 ps higher than run 35's, and the other figures of
-release 1.1 are at least as good. Only one build of 4fd4b34 was made, so
+release 1.1 are at least as good, except that the clock-pin slew at TT
+rose from 35.1 to 39.6 ps (limit 60 ps), the cell area by 34 um2 and the
+wire by 5,612 um. Only one build of 4fd4b34 was made, so
 repeatability was not checked for this release.
 
 The layout picture is ``runs/route_run39.png`` (the finish stage's) and the
